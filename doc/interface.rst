@@ -1,0 +1,203 @@
+Ester-DFT interface
+===================
+
+This document gives what you see at the ports and registers of ``ester_dft``. The
+transform itself, its arithmetic and the memory organisation are in the
+specification.
+
+Ports
+-----
+
+====================  ====  =====  =====  ==================================================
+Port                  Dir   Width  Edge   Function
+====================  ====  =====  =====  ==================================================
+``clk``               in    1      south  core clock, 1.10592 GHz
+``rst_n``             in    1      south  core reset, active low, asynchronous
+``pclk``              in    1      south  APB clock, 100 MHz
+``presetn``           in    1      south  APB reset, active low, asynchronous
+``s_axis_tdata``      in    32     west   input sample, I in bits 15:0, Q in bits 31:16
+``s_axis_tuser``      in    4      west   user tag
+``s_axis_tlast``      in    1      west   last sample of a user
+``s_axis_tvalid``     in    1      west   input valid
+``s_axis_tready``     out   1      west   input ready, straight from a register
+``m_axis_tdata``      out   32     east   output sample, I in bits 15:0, Q in bits 31:16
+``m_axis_tuser``      out   9      east   block exponent in bits 4:0, user tag in bits 8:5
+``m_axis_tlast``      out   1      east   last sample of a user
+``m_axis_tvalid``     out   1      east   output valid
+``m_axis_tready``     in    1      east   output ready
+``apb_psel``          in    1      north  APB select
+``apb_penable``       in    1      north  APB enable
+``apb_pwrite``        in    1      north  APB write
+``apb_paddr``         in    12     north  APB byte address
+``apb_pwdata``        in    32     north  APB write data
+``apb_prdata``        out   32     north  APB read data
+``apb_pready``        out   1      north  APB ready
+``apb_pslverr``       out   1      north  APB error
+``scan_en``           in    1      south  scan shift enable, 0 in functional mode
+``scan_mode``         in    1      south  test mode, 0 in functional mode
+``scan_in``           in    16     south  scan chain inputs
+``scan_out``          out   16     south  scan chain outputs
+====================  ====  =====  =====  ==================================================
+
+Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk`` with
+TVALID and TREADY both high. All outputs come straight from registers.
+
+Registers
+---------
+
+Registers are 32 bits wide at word-aligned byte addresses. ``apb_paddr[1:0]`` is
+ignored. An access to an address that is not listed ends with PSLVERR, reads 0 and
+changes nothing.
+
+=======  ==============  ======  ================================================
+Offset   Name            Access  Contents
+=======  ==============  ======  ================================================
+0x000    ``ID``          RO      0xE5D0_0401: block code, LANES in bits 15:8,
+                                 revision 1 in bits 7:0
+0x004    ``STATUS``      RO      see below
+0x008    ``ERROR``       RW1C    sticky error bits, see below
+0x00C    ``DESCRIPTOR``  WO      pushes one descriptor, see below; reads 0
+0x010    ``EARLY``       RW      users ended early by TLAST (16 bits, saturating);
+                                 a write clears it
+0x014    ``LATE``        RW      users with beats past N (16 bits, saturating);
+                                 a write clears it
+0x018    ``MISMATCH``    RW      beats accepted with a tag that differs from the
+                                 descriptor's (16 bits, saturating); a write clears it
+0x01C    ``DROPPED``     RW      beats dropped past N or after a core reset
+                                 (16 bits, saturating); a write clears it
+0x020    ``TW_ADDR``     RW      twiddle word address in bits 7:0, bank in bit 8
+0x024    ``TW_LOW``      RW      low 32 bits of the next twiddle word
+0x028    ``TW_HIGH``     WO      writes the word {TW_HIGH, TW_LOW} to the twiddle
+                                 bank at TW_ADDR and increments bits 7:0 of
+                                 TW_ADDR; reads 0
+=======  ==============  ======  ================================================
+
+``STATUS``:
+
+=====  ===============================================================
+Bits   Contents
+=====  ===============================================================
+4:0    descriptors in the queue (0 to 16)
+8      kernel busy (a transform is running)
+9      fill busy (a user is open in the fill set)
+10     drain busy
+11     kernel set (0: D0 to D7, 1: D8 to D15)
+20:16  users in the kernel table
+=====  ===============================================================
+
+``ERROR`` (each bit is set by its event and cleared by writing 1):
+
+====  ===============================================================
+Bit   Event
+====  ===============================================================
+0     a user ended early by TLAST and was padded with zeros
+1     beats past N were dropped (late TLAST)
+2     a beat's tag differed from its descriptor's
+3     a descriptor push was refused because the queue was full
+4     a twiddle write was refused because a transform was running
+5     a descriptor push was refused because its length is not supported
+6     beats were dropped after a core reset until a tag matched
+====  ===============================================================
+
+``DESCRIPTOR``:
+
+=====  ===============================================================
+Bits   Field
+=====  ===============================================================
+3:0    user tag
+7:4    a (0 to 8)
+10:8   b (0 to 5)
+13:12  c (0 to 3)
+16     last user of its symbol
+=====  ===============================================================
+
+The length is N = 12 x 2^a x 3^b x 5^c. A push whose N exceeds 3,240, or whose a,
+b or c is out of range, ends with PSLVERR and sets ERROR bit 5. A push to a full
+queue ends with PSLVERR and sets ERROR bit 3. Either way the queue is unchanged.
+
+Twiddle loading
+~~~~~~~~~~~~~~~
+
+Write ``TW_ADDR`` once, then ``TW_LOW`` and ``TW_HIGH`` for each word, in order. A
+``TW_HIGH`` write while a transform is running ends with PSLVERR, sets ERROR bit 4
+and writes nothing, and ``TW_ADDR`` does not move. The bank layout is in the
+specification, section Twiddle bank layout. The twiddle banks keep their contents
+through either reset.
+
+APB timing
+~~~~~~~~~~
+
+Every access crosses into the core clock, so PREADY rises a few ``pclk`` cycles
+after the access phase starts (the testbench measures it). While the core is in reset, an access that has
+not yet started its crossing ends at once with PSLVERR. An access whose crossing has
+started always completes: the core answers it after its reset ends.
+
+Operation
+---------
+
+To start, release both resets, load the twiddle banks and push descriptors. Then
+send each user's N samples on the input stream, in the order of the descriptors. The
+block answers each user with N samples on the output stream, in the same order, with
+the user's tag and block exponent in TUSER on every beat and TLAST on the last.
+
+``s_axis_tready`` is high only while a descriptor is at the head of the queue or a
+user is open, the set has room and the block is out of reset. A symbol closes at its
+sixteenth user, at a user that does not fit in the 4,096 samples of a set, or at a
+user whose descriptor is marked last. You should mark the last user of every symbol,
+because a set that is not closed is not transformed until a user that does not fit
+arrives.
+
+Where requests meet
+-------------------
+
+================================  ===============================================================
+Requests                          Outcome
+================================  ===============================================================
+Fill and drain on one set         The fill never writes a sample address that the drain has not
+                                  yet read. It waits, with ``s_axis_tready`` low once its buffer is
+                                  full. On one bank in one cycle, the fill write goes first and the
+                                  drain read waits a cycle.
+Kernel reads and kernel writes    Writes go first. A read on the bank of a write or of the other
+                                  pair's read waits a cycle. A word is never read and written in one
+                                  cycle. A pass never reads a word before the previous pass of its
+                                  user has written it.
+Kernel and ports                  Never share a set.
+APB twiddle write and transform   The write is refused with PSLVERR (ERROR bit 4).
+Descriptor push, queue full       Refused with PSLVERR (ERROR bit 3).
+Input beat, queue empty           Not accepted: ``s_axis_tready`` is low.
+Early TLAST                       The user is padded with zeros to N samples while
+                                  ``s_axis_tready`` is low (ERROR bit 0, ``EARLY``).
+Late TLAST                        Beats past N are dropped up to TLAST, or up to a beat with
+                                  another tag, which starts the next user (ERROR bit 1, ``LATE``,
+                                  ``DROPPED``).
+Tag mismatch                      The beat is accepted as data of the open user (ERROR bit 2,
+                                  ``MISMATCH``).
+Two APB accesses                  APB admits one at a time; the order is the bus order.
+================================  ===============================================================
+
+Resets
+------
+
+A core reset (``rst_n`` low) alone:
+
+- ends every transfer on both streams: ``s_axis_tready`` and ``m_axis_tvalid`` fall one
+  ``clk`` cycle before the logic behind them enters reset, so no beat is accepted or
+  offered while that logic is in reset;
+- empties the descriptor queue and the three tables and stops the kernel, the fill and
+  the drain, so every user in the block is lost;
+- clears ERROR, the counters and ``TW_ADDR``, and keeps the SRAM contents, so the
+  twiddle tables need no reload;
+- leaves the APB side running. An access that starts while the core is in reset ends
+  with PSLVERR. One whose crossing had started completes after the reset ends.
+
+After a core reset the input drops beats until one carries the tag of the descriptor at
+the head of the queue (ERROR bit 6, ``DROPPED``), so the rest of an interrupted user is
+never taken as the next user.
+
+An APB reset (``presetn`` low) alone ends the access in progress on the APB side and
+leaves the core running. The core ignores requests while the APB side is in reset, so
+no access is carried out twice. Descriptors already pushed stay queued.
+
+The reset synchronizers take three ``clk`` (or ``pclk``) cycles to assert and to
+release. The first access after a reset ends can come in the first cycle after the
+synchronized reset is released.
