@@ -11,6 +11,7 @@ package ester_dft_pkg;
   localparam int WORD_BITS = 11;
   localparam int ROW_BITS = 8;
   localparam int USERS = 16;
+  localparam int LANE_LATENCY = 6;
 
   // radix codes
   localparam logic [1:0] RADIX_2 = 2'd0;
