@@ -128,9 +128,12 @@ APB timing
 ~~~~~~~~~~
 
 Every access crosses into the core clock, so PREADY rises a few ``pclk`` cycles
-after the access phase starts (the testbench measures it). While the core is in reset, an access that has
-not yet started its crossing ends at once with PSLVERR. An access whose crossing has
-started always completes: the core answers it after its reset ends.
+after the access phase starts. While the core is in reset, an access that has not
+yet started its crossing ends at once with PSLVERR. An access whose crossing has
+started always completes: the core answers it after its reset ends. The APB side
+learns of the end of a core reset through its own two-flop synchronizer, so an
+access in the first two ``pclk`` cycles after the core's release can still end with
+PSLVERR.
 
 Operation
 ---------

@@ -319,12 +319,14 @@ The fill writes exactly N samples for every user:
 - A TLAST before the Nth beat ends the user early. The rest is written as zeros while
   ``s_axis_tready`` is low.
 - After the Nth beat without TLAST, beats are dropped up to and including TLAST, or
-  up to a beat whose tag differs from the dropped user's tag, which then starts the
-  next user.
+  up to a beat whose tag differs from the tag of the user's Nth beat, which then
+  starts the next user. The Nth beat's tag is used, and not the descriptor's, so
+  that a user sent with a wrong tag does not end its own dropping.
 - A beat whose tag differs from the descriptor's is accepted as data.
 - After a core reset, beats are dropped until one carries the tag of the descriptor
   at the head of the queue. The host must not reuse the tag of a user that a reset
-  interrupted.
+  interrupted. A beat taken on the edge at which the logic enters reset is lost
+  with the rest of its user.
 
 Each of these cases sets a sticky error bit and counts in a status counter, so a
 malformed user never shifts the users after it.

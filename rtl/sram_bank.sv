@@ -10,4 +10,34 @@ module sram_bank (
   output logic [63:0] read_data
 );
 
+  logic        request_enable;
+  logic        request_write;
+  logic [7:0]  request_row;
+  logic [63:0] request_data;
+
+  // request register beside the macro
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_enable <= 1'b0;
+      request_write <= 1'b0;
+    end else begin
+      request_enable <= enable;
+      request_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_row <= row;
+    request_data <= write_data;
+  end
+
+  fakeram_256x64 u_sram (
+    .rd_out  (read_data),
+    .addr_in (request_row),
+    .we_in   (request_write),
+    .wd_in   (request_data),
+    .clk     (clk),
+    .ce_in   (request_enable)
+  );
+
 endmodule
