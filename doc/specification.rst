@@ -161,8 +161,10 @@ three tables:
 - W_729, half wave, entries 0 to 364. For e <= 364 the twiddle is T[e], else
   (C, -S) of T[729 - e].
 
-A dimension of size P uses its table with the exponent scaled by 1024/P2, 729/P3
-or 125/P5. The first pass uses W_P2^e = W_1024^(e 1024/P2).
+The twiddle W_(S r)^(j t) of a stage is W_M^(j t M / (S r)), with M = 1024, 729
+or 125 for a stage on n1', n2 or n3. The first pass uses
+W_P2^(n1(b)) = W_1024^(n1(b) 1024 / P2). Only exponent 0 is exact: W_1024^512, for
+example, reads (-32767, 0).
 
 Twiddle bank layout
 ~~~~~~~~~~~~~~~~~~~
@@ -238,7 +240,8 @@ Kernel
 
 The kernel has LANES = 4 lanes, arranged as two lane pairs, which run in lock-step.
 Each lane takes one sample per cycle, so a radix-r butterfly occupies a lane pair for
-r cycles, and a pass of a user takes N/4 cycles plus its pipeline latency.
+r cycles. A pass of B butterflies takes ceil(B/2) r cycles plus its pipeline latency,
+which is about N/4. When B is odd, pair 1 idles for the last butterfly.
 
 Pass schedule
 ~~~~~~~~~~~~~
