@@ -144,7 +144,11 @@ block answers each user with N samples on the output stream, in the same order, 
 the user's tag and block exponent in TUSER on every beat and TLAST on the last.
 
 ``s_axis_tready`` is high only while a descriptor is at the head of the queue or a
-user is open, the set has room and the block is out of reset. A symbol closes at its
+user is open, the set has room and the block is out of reset. It comes from a
+register behind a two-beat input buffer, so it falls up to two cycles after the last
+beat that the block can use (the end of the last queued user, or an early TLAST). The
+beats taken in those two cycles wait in the buffer and are handled by the rules
+below as the start of the next user. A symbol closes at its
 sixteenth user, at a user that does not fit in the 4,096 samples of a set, or at a
 user whose descriptor is marked last. You should mark the last user of every symbol,
 because a set that is not closed is not transformed until a user that does not fit
