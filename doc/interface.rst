@@ -164,10 +164,10 @@ Fill and drain on one set         The fill never writes a sample address that th
                                   yet read. It waits, with ``s_axis_tready`` low once its buffer is
                                   full. On one bank in one cycle, the fill write goes first and the
                                   drain read waits a cycle.
-Kernel reads and kernel writes    Writes go first. A read on the bank of a write or of the other
-                                  pair's read waits a cycle. A word is never read and written in one
-                                  cycle. A pass never reads a word before the previous pass of its
-                                  user has written it.
+Kernel reads and kernel writes    Writes go first. A read on the bank of a write waits a cycle. The
+                                  two lane pairs never read one bank in one cycle. A word is never
+                                  read and written in one cycle. A pass never reads a word before
+                                  the previous pass of its user has written it.
 Kernel and ports                  Never share a set.
 APB twiddle write and transform   The write is refused with PSLVERR (ERROR bit 4).
 Descriptor push, queue full       Refused with PSLVERR (ERROR bit 3).

@@ -254,9 +254,17 @@ users' passes fill that gap, so a shared carrier keeps the kernel busy.
 
 Within a pass, butterflies are issued with the offset j outermost, then the group,
 then the other two dimensions, so that butterflies with the same twiddles run back
-to back. Lane pair 0 takes even butterflies and lane pair 1 odd ones. In radix-3
-passes the count of butterflies per offset is even, so both pairs always use the
-same twiddles.
+to back. They are issued in slots of two, one for each lane pair. The second
+butterfly of a slot, the partner, is the first one moved by an offset that the
+sequencer picks when it sets up the pass. A pass on n1' takes offset j+1, else
+j+S/2, else group g+1. A pass on n2 or n3 takes n1'+1, else n1'+3, and may also
+move the outer index or the group by one. It keeps j, so both pairs use the same
+twiddles, and one W_729 lookup serves both. The sequencer takes the first choice
+whose word distance is not a multiple of eight, so the two pairs never read one
+bank in the same cycle. Where no choice qualifies, a slot whose two butterflies
+meet on a bank is issued one pair at a time. Of up to three built slots of the
+pass, the one whose reads meet the fewest predicted writes issues first, and a slot
+that holds a pass end issues last.
 
 Pipelines
 ~~~~~~~~~
@@ -284,9 +292,9 @@ Bank conflicts
 
 Each cycle the kernel set sees up to two word reads and two word writes. Writes are
 granted first, so that the write latency stays at three cycles. A read that meets a
-write, or the other pair's read, on the same bank holds both pairs' address
-registers for a cycle (a stall). The two pairs' writes never meet, because they
-follow reads that were issued together.
+write on its bank holds both pairs' address registers for a cycle (a stall). The two
+pairs never read one bank in the same cycle, and their writes never meet, because
+they follow reads that were issued together.
 
 In the idle set, a fill write meets at most one drain read. The fill write is
 granted, and the drain read waits for a cycle.
