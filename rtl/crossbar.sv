@@ -212,49 +212,61 @@ module crossbar
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_latency
     always_ff @(posedge clk) begin
       // a read leaving the address register is in its bank's request now
-      assert (rst || !read_leave[pair]
-              || (bank_enable[{kernel_set, read_bank[pair]}] && !bank_write[{kernel_set, read_bank[pair]}]
-                  && bank_row[{kernel_set, read_bank[pair]}] == row_of(read_word[pair])))
-        else $error("read of pair %0d word %0d did not reach its bank", pair, read_word[pair]);
+      if (!rst) begin
+        assert (!read_leave[pair]
+                || (bank_enable[{kernel_set, read_bank[pair]}] && !bank_write[{kernel_set, read_bank[pair]}]
+                    && bank_row[{kernel_set, read_bank[pair]}] == row_of(read_word[pair])))
+          else $error("read of pair %0d word %0d did not reach its bank", pair, read_word[pair]);
+      end
 
       // and in the lane read register three cycles later
-      assert (rst || $past(rst) || $past(rst, 2) || $past(rst, 3)
-              || (lane_read_valid[pair] == $past(read_leave[pair], 3)
-                  && (!lane_read_valid[pair] || lane_read_token[pair] == $past(read_token[pair], 3))))
-        else $error("lane read register of pair %0d out of step with its read", pair);
+      if (!rst) begin
+        assert ($past(rst) || $past(rst, 2) || $past(rst, 3)
+                || (lane_read_valid[pair] == $past(read_leave[pair], 3)
+                    && (!lane_read_valid[pair] || lane_read_token[pair] == $past(read_token[pair], 3))))
+          else $error("lane read register of pair %0d out of step with its read", pair);
+      end
 
       // a write leaving the kernel output register is in its bank's request a cycle later
-      assert (rst || $past(rst) || !$past(write_valid[pair])
-              || (bank_enable[{kernel_set, bank_of($past(write_token[pair].word))}]
-                  && bank_write[{kernel_set, bank_of($past(write_token[pair].word))}]
-                  && bank_row[{kernel_set, bank_of($past(write_token[pair].word))}]
-                     == row_of($past(write_token[pair].word))
-                  && bank_write_data[{kernel_set, bank_of($past(write_token[pair].word))}]
-                     == $past(write_word[pair])))
-        else $error("write of pair %0d did not reach its bank", pair);
+      if (!rst) begin
+        assert ($past(rst) || !$past(write_valid[pair])
+                || (bank_enable[{kernel_set, bank_of($past(write_token[pair].word))}]
+                    && bank_write[{kernel_set, bank_of($past(write_token[pair].word))}]
+                    && bank_row[{kernel_set, bank_of($past(write_token[pair].word))}]
+                       == row_of($past(write_token[pair].word))
+                    && bank_write_data[{kernel_set, bank_of($past(write_token[pair].word))}]
+                       == $past(write_word[pair])))
+          else $error("write of pair %0d did not reach its bank", pair);
+      end
 
       // a word is never read and written in one cycle
-      assert (rst || !read_leave[pair]
-              || !((pair_write_valid[0] && read_word[pair] == pair_write_word[0])
-                   || (pair_write_valid[1] && read_word[pair] == pair_write_word[1])))
-        else $error("word %0d read and written in one cycle", read_word[pair]);
+      if (!rst) begin
+        assert (!read_leave[pair]
+                || !((pair_write_valid[0] && read_word[pair] == pair_write_word[0])
+                     || (pair_write_valid[1] && read_word[pair] == pair_write_word[1])))
+          else $error("word %0d read and written in one cycle", read_word[pair]);
+      end
     end
 
     // the lane read register holds the data of the bank that was read
     for (genvar bank = 0; bank < DATA_BANKS; bank++) begin : g_data
       always_ff @(posedge clk) begin
-        assert (rst || !lane_read_valid[pair]
-                || {$past(kernel_set, 3), bank_of(lane_read_token[pair].word)} != 4'(bank)
-                || lane_read_word[pair] == $past(bank_read_data[bank]))
-          else $error("lane read register of pair %0d holds the wrong word of bank %0d", pair, bank);
+        if (!rst) begin
+          assert (!lane_read_valid[pair]
+                  || {$past(kernel_set, 3), bank_of(lane_read_token[pair].word)} != 4'(bank)
+                  || lane_read_word[pair] == $past(bank_read_data[bank]))
+            else $error("lane read register of pair %0d holds the wrong word of bank %0d", pair, bank);
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     // the sequencer never lets the two pairs' reads meet on a bank
-    assert (rst || !reads_meet)
-      else $error("both pairs read bank %0d in one cycle", read_bank[0]);
+    if (!rst) begin
+      assert (!reads_meet)
+        else $error("both pairs read bank %0d in one cycle", read_bank[0]);
+    end
   end
 
   // no bank takes two requests in one cycle
@@ -262,13 +274,15 @@ module crossbar
     localparam logic SET = (bank >= SET_BANKS);
     localparam logic [2:0] LOCAL = 3'(bank);
     always_ff @(posedge clk) begin
-      assert (rst || $countones({(SET == kernel_set) & read_leave[0] & (read_bank[0] == LOCAL),
-                                 (SET == kernel_set) & read_leave[1] & (read_bank[1] == LOCAL),
-                                 (SET == kernel_set) & pair_write_valid[0] & (write_bank[0] == LOCAL),
-                                 (SET == kernel_set) & pair_write_valid[1] & (write_bank[1] == LOCAL),
-                                 (SET != kernel_set) & fill_valid & (fill_bank == LOCAL),
-                                 (SET != kernel_set) & drain_leave & (drain_bank == LOCAL)}) <= 1)
-        else $error("bank %0d has two requests in one cycle", bank);
+      if (!rst) begin
+        assert ($countones({(SET == kernel_set) & read_leave[0] & (read_bank[0] == LOCAL),
+                                   (SET == kernel_set) & read_leave[1] & (read_bank[1] == LOCAL),
+                                   (SET == kernel_set) & pair_write_valid[0] & (write_bank[0] == LOCAL),
+                                   (SET == kernel_set) & pair_write_valid[1] & (write_bank[1] == LOCAL),
+                                   (SET != kernel_set) & fill_valid & (fill_bank == LOCAL),
+                                   (SET != kernel_set) & drain_leave & (drain_bank == LOCAL)}) <= 1)
+          else $error("bank %0d has two requests in one cycle", bank);
+      end
     end
   end
 

@@ -906,9 +906,11 @@ module kernel_sequencer
 
   // the kernel reports done only with nothing left in flight
   always_ff @(posedge clk) begin
-    assert (rst || state != FINISH || pending_valid || release_valid || user_outstanding != '0
-            || (buffer_idle && !generator_busy))
-      else $error("kernel done with butterflies still queued");
+    if (!rst) begin
+      assert (state != FINISH || pending_valid || release_valid || user_outstanding != '0
+              || (buffer_idle && !generator_busy))
+        else $error("kernel done with butterflies still queued");
+    end
   end
 
   // Keep the lanes and the twiddle unit clocked a few cycles past the end,

@@ -528,10 +528,12 @@ module kernel_slot_buffer
   // the lanes return every write when the schedule says
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_schedule
     always_ff @(posedge clk) begin
-      assert (rst || $past(rst)
-              || (write_valid[pair] == schedule_valid[1][pair]
-                  && (!write_valid[pair] || bank_of(write_token[pair].word) == schedule_bank[1][pair])))
-        else $error("lane pair %0d output off the write schedule", pair);
+      if (!rst) begin
+        assert ($past(rst)
+                || (write_valid[pair] == schedule_valid[1][pair]
+                    && (!write_valid[pair] || bank_of(write_token[pair].word) == schedule_bank[1][pair])))
+          else $error("lane pair %0d output off the write schedule", pair);
+      end
     end
   end
 
