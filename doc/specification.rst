@@ -101,8 +101,7 @@ Radix 3 (Winograd), with t1 = x1 + x2, t2 = x1 - x2:
   X0 = x0 + t1, m1 = rnd(K3a t1, 14), m2 = rnd(K3b t2, 14), s = X0 + m1,
   X1 = s + j m2, X2 = s - j m2.
 
-Radix 5 (Winograd), with t1 = x1 + x4, t2 = x2 + x3, t3 = x1 - x4, t4 = x2 - x3,
-t5 = t1 + t2:
+Radix 5 (Winograd), with t1 = x1 + x4, t2 = x2 + x3, t3 = x1 - x4, t4 = x2 - x3, t5 = t1 + t2:
   X0 = x0 + t5, m1 = rnd(K5a t5, 14), m2 = rnd(K5b (t1 - t2), 14),
   m3 = rnd(K5c (t3 + t4), 14), m4 = rnd(K5d t3, 14), m5 = rnd(K5e t4, 14),
   s = X0 + m1, A1 = s + m2, A2 = s - m2, B1 = m3 + m4, B2 = m3 + m5,
@@ -370,3 +369,440 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`
 ``scan_mode``. Every flip-flop but the synchronizers' is a scan flip-flop, in sixteen
 chains that never mix clock domains. Clock gates are the kit's ICG cells behind a
 wrapper, with the test enable tied to ``scan_en``.
+
+Timing budgets
+--------------
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at both the slow and
+the fast corner (FF). The constraints in ``flow/constraints/ester_dft.sdc`` take their
+mode from ``SDC_MODE``. Besides ``func`` and ``shift`` they have two modes for internal
+use. The layout runs in ``flow``, which is ``func`` with ``scan_en`` left free, so that
+its repair also meets setup and hold on the shift paths at the core period. The
+hand-off timing models are written in ``view``, which is ``func`` without the port
+drivers.
+
+Margins
+~~~~~~~
+
+==========================  =======================  ==================
+Margin                      Value                    Applies to
+==========================  =======================  ==================
+Setup uncertainty           27 ps                    every clock
+Hold uncertainty            8 ps                     every clock
+Cell and net delays         0.95 early, 1.05 late    every path
+SRAM delays                 0.90 early, 1.10 late    ``fakeram_256x64``
+SRAM setup and hold checks  1.10                     ``fakeram_256x64``
+==========================  =======================  ==================
+
+The SRAM takes the wider derate because its Liberty view is typical only. Every figure
+in this document that contains an SRAM delay or check rests on that view and is an
+estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+External delays count from the mean arrival of the clock at the block's registers.
+What is left inside the block is the period less the external delay and the setup
+uncertainty. Minimum delays are 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 32
+
+   * - Ports
+     - External delay
+     - Left in the block
+     - Consequence
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - 590 ps
+     - 287 ps
+     - straight into registers at the west edge
+   * - ``s_axis_tready``
+     - 590 ps
+     - 287 ps
+     - straight from a register
+   * - ``m_axis_*``
+     - 400 ps
+     - 477 ps
+     - registered at the east edge
+   * - ``apb_*``
+     - 5 ns
+     - 4,973 ps
+     - none
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - half of ``clk``, 452.1 ps
+     - 425 ps
+     - none
+   * - ``presetn``, ``scan_in[15]``, ``scan_out[15]``
+     - half of ``pclk``, 5 ns
+     - 4,973 ps
+     - none
+
+In ``shift`` every port is budgeted at half of its clock's 10 ns. Inputs are driven by
+BUFx2_ASAP7_75t_L, the clocks by BUFx4_ASAP7_75t_L, and outputs carry 10 fF.
+
+A port register whose clock comes early loses the difference from its budget. The
+port registers must therefore lie within 30 ps of the mean arrival, which leaves the
+equalizer input 257 ps at worst.
+
+Every path between ``clk`` and ``pclk`` ends on a two-flop synchronizer or on data that
+the request and acknowledge handshake holds stable. These paths are bounded at one
+core period in both directions, without clock latency, and hold is not checked on
+them.
+
+Farthest bank read path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM cycle of the read path carries the SRAM access, the wire from the bank to
+the lanes and the bank multiplexer. Nothing can move out of it, because the read
+latency is fixed at four cycles. The budget places the lane read register at the mean
+clock arrival and the SRAM clock 60 ps earlier (see Clock tree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Part of the SRAM cycle
+     - Budget
+     - Measured, bank D0
+   * - SRAM clock ahead of the lane read register's clock
+     - 60 ps
+     - -1.9 ps
+   * - SRAM access, 218 ps in the Liberty view, with the 10% derate
+     - 240 ps
+     - 239.8 ps
+   * - Wire across the band and bank multiplexer
+     - 90 + 100 ps over about 160 um
+     - 272.7 ps over 227 um
+   * - Flip-flop setup and setup uncertainty
+     - 47 ps
+     - 51.8 ps
+   * - Clock reconvergence credit
+     - not counted
+     - 9.9 ps
+   * - Slack
+     - 487 ps, about 460 ps after the 5% derates
+     - 347.9 ps
+
+The measured column is an estimate because it contains the SRAM access. It comes from
+``scripts/farthest_bank.tcl`` (``make own-check-farthest_bank``) at SS with the flow's
+extracted parasitics, run on the first routed database of the layout (kept in
+``build/checks/inputs/final/``, log in ``build/checks/run_final/farthest_bank.log``).
+The script times the SRAM read of every data bank into the lane read registers, takes the
+bank farthest from their centroid, and times that bank's four stages, each of which
+must be captured exactly one cycle after launch. In that run the lane read registers
+were centred at (195.8, 90.5) um, east of the core's centre, so the farthest bank was
+D0 at 227 um (Manhattan distance). All sixteen banks met the SRAM cycle with 326.9 to
+457.4 ps of slack, and D0's worst stage, from the address register to the bank
+request register, had 218.3 ps. The latest layout run (``build/layout/real``) has not
+been measured yet.
+
+Hold into the SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM inputs need 50 ps of hold in the Liberty view, 55 ps with the derate, and the
+hold uncertainty adds 8 ps. Because the SRAM is clocked about 60 ps before its bank
+request registers, the registers' own clock-to-output covers the remaining 3 ps at SS
+without delay cells on the 74 inputs of each macro. At FF the offset shrinks with the
+delays of the tree, and the hold repair takes up what is left. In the latest layout
+run the repair after the clock tree inserted 2,288 hold buffers over the whole block,
+and the routed block's worst hold slack at FF is +8.7 ps over all endpoints
+(``build/layout/real/reports/asap7/ester_dft/base/6_finish.rpt``, ``flow`` mode). The
+hold slack at the SRAM inputs alone has not been reported.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle of about 1.5:1 with the wide side horizontal, sized from a
+starting utilization of 46% that counts standard cells and macros. The figure is low
+because the crossbar is wire-bound. Until RTL freeze, ``flow/config.mk`` runs
+``flow/floorplan_size.py`` on the synthesized netlist whenever the layout starts. At
+RTL freeze you write its ``DIE_AREA`` and ``CORE_AREA`` into ``flow/config.mk`` as
+numbers, and the outline stays fixed from then on. The script works as follows:
+
+1. It sums the LEF areas of the standard cells and of the eighteen macros
+   (16.72 x 42 um each, 12,640 um2).
+2. It adds the growth of every flip-flop into its scan twin.
+3. It adds 15% for the clock tree, hold buffers and repair.
+4. It divides by 0.46 and takes the height for 1.5:1, rounded up to whole 0.27 um
+   rows and then to a row count of 4 more than a multiple of 8. A macro flipped about
+   X and flush with the top edge then has its pins on M4 tracks.
+5. It takes the width from the area, on the 0.054 um site grid, so the aspect ratio
+   comes out slightly under 1.5.
+6. It adds a die margin of 2.16 um (eight rows) on every side.
+
+=========================  =======================  ============================
+Figure                     Current synthesis        Netlist of the latest layout
+=========================  =======================  ============================
+Standard cells             73,284                   68,306
+Cell area                  10,439.6 um2             9,688.6 um2
+Scan flip-flop growth      995.0 um2                901.2 um2
+Tree and repair            1,715.2 um2              1,588.5 um2
+Core                       286.848 x 195.480 um     282.258 x 191.160 um
+Die                        291.168 x 199.800 um     286.578 x 195.480 um
+Band between macro rows    111.48 um                107.16 um
+=========================  =======================  ============================
+
+The current synthesis is ``build/synth/ester_dft.v`` (counts in
+``build/synth/stats.json``). The latest layout run (``build/layout/real``) placed the
+netlist of the right-hand column, but it was started outside make and took its
+outline from another netlist. Its core is therefore 280.692 x 191.160 um (die
+285.012 x 195.480 um, aspect 1.468), and its routed utilization is 45.2%. Under make
+the outline and the placed netlist always come from the same file.
+
+Macro rows
+~~~~~~~~~~
+
+``flow/macro_place.tcl`` finds the banks by master and instance name and places them in
+two rows, flush with the north and south core edges and centred on the site grid.
+Each set is one row, so the kernel reads one row at a time.
+
+=====  ===========================================  ===============================================
+Row    Banks, west to east                          Orientations
+=====  ===========================================  ===============================================
+North  D0, D1, D2, D3, T0, D4, D5, D6, D7           R180, MX, R180, MX, MX, R180, MX, R180, MX
+South  D8, D9, D10, D11, T1, D12, D13, D14, D15     MY, R0, MY, R0, R0, MY, R0, MY, R0
+=====  ===========================================  ===============================================
+
+A macro in R0 has its pins on the west side, on M4. In each pair of data banks the
+western macro (MY, or R180 in the north row) faces its neighbour (R0, or MX) across an
+8 um pin channel, and neighbouring pairs stand 2 um apart, back to back. The twiddle
+bank faces west into a 14 um gap. The gaps from west to east are 8, 2, 8, 14, 2, 8, 2
+and 8 um, so a row is 202.48 um wide. The north
+row is the south row mirrored about X, so that every macro's pins face the band. The
+rows' y origins lie on the M4 track grid (0.048 um pitch), so the macro pins are on
+tracks.
+
+Every macro has a 2 um halo in which no cell is placed. In each 8 um channel this
+leaves two 2 um strips, and each strip is a region that holds the 74 request
+registers of the bank beside it. A twiddle bank's request registers have a 3 um strip
+in the gap. Nothing else in the band is fenced. The lanes, the bank read
+multiplexers, the fill and drain paths and the sequencer are placed by global
+placement from the netlist and the pins, at a target density of 0.45.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` sorts the ports by name onto their edges and orders bus bits by
+index. The table gives the spans of the latest layout run.
+
+=====  ==================================================  =====  ========  =========================
+Edge   Ports                                               Layer  Pitch     Span in the latest run
+=====  ==================================================  =====  ========  =========================
+West   ``s_axis_*`` (39 pins)                              M4     0.192 um  y 94.092 to 101.388 um
+East   ``m_axis_*`` (44 pins)                              M4     0.192 um  y 93.612 to 101.868 um
+North  ``apb_*`` (81 pins)                                 M5     0.144 um  x 127.404 to 138.924 um
+South  ``scan_in``, then ``scan_en``, ``rst_n``, ``clk``,  M5     0.144 um  x 130.524 to 135.852 um
+       ``pclk``, ``presetn``, ``scan_mode``, then
+       ``scan_out`` (38 pins)
+=====  ==================================================  =====  ========  =========================
+
+The streams are centred on the core's mid-height. The APB pins pass through the gap
+west of T0, and the clock, reset and scan pins through the gap west of T1, with the
+clocks in the middle. The supply pins are the M9 straps (see Power grid).
+
+Rows, taps and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The rows are cut around each macro and its halo, and a tap is placed every 25 um. The
+end caps are the tap cell too, so every row piece, down to the 4 um rows in the pin
+channels, starts and ends on a tap. ``flow/tapcell.tcl`` stops the flow if a row holds
+no tap. In the latest run the 708 rows were cut into 2,664 pieces with 7,768 taps.
+
+The router uses M2 to M7 for signals and M5 to M7 for clocks. M1 carries only the cell
+pins and the rails. M8 and M9 carry the power grid alone. In the latest run no signal
+wire lies above M7.
+
+``flow/check_floorplan.py`` holds a placed or routed DEF to this floorplan: row order,
+orientations, flush edges and gaps, aspect ratio (1.45 to 1.55), utilization (40% to
+52%), halos, pin edges and layers, supply pins on M9, the top routing layer and the
+scan chains. CI runs it on the placed design.
+
+Clock tree
+----------
+
+Each clock has one tree, built by clock tree synthesis on the registers alone. The
+tree is routed on M5 to M7, and its wires are estimated with M5's resistance and
+capacitance before routing. The layout settings give the tree no skew bound, so the
+tree builder's default applies. The latest layout run was built with a 40 ps bound
+given on its command line, which the settings do not hold yet.
+
+Clock gates
+~~~~~~~~~~~
+
+There are three clock gates, each an ICGx1_ASAP7_75t_L cell behind the
+``clock_gate`` wrapper: one for each lane pair (``u_pair_clock_gate_0`` and ``_1``) and
+one for the twiddle units (``u_twiddle_clock_gate``). Each is enabled by its unit's
+activity or by the core reset, and its test enable is ``scan_en``. Everything else,
+the port registers included, is clocked from ungated branches.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin is clocked about 60 ps before the mean of its bank's request
+registers at SS. The read cycle gains those 60 ps, and hold into the SRAM is met
+without delay cells. The flow does this in two steps:
+
+1. Before the tree is built, ``flow/cts_pre.tcl`` takes the SRAM clock pins off the
+   clock net. The tree builder would otherwise balance the macros with the registers.
+2. After the tree, ``flow/cts_post.tcl`` feeds each SRAM through a branch of its own, a
+   tap buffer at the driver of a tree net above the bank's request registers and an
+   end buffer in the channel, 2.5 um from the clock pin. It tries each such net whose
+   driver lies within 160 um and switches no more than 130 ps before the target, with
+   end buffers of three sizes, and keeps the pair nearest 60 ps at the slow corner.
+   SRAMs still more than 20 ps off are tried again one at a time, and the buffers are
+   then held fixed.
+
+``flow/cts_post.tcl`` then reorders the scan chains by clock leaf, reads the
+constraints again with propagated clocks, reports the port registers against the mean
+arrival and repairs setup and hold at both corners with a hold margin of 15 ps. The
+flow's own repair after the tree is turned off, so that the repair sees the SRAM
+branches.
+
+Measured tree
+~~~~~~~~~~~~~
+
+The routed figures come from ``scripts/clock_tree.tcl``
+(``make own-check-clock_tree_SS`` and ``own-check-clock_tree_FF``) with the flow's
+extracted parasitics and without OCV derates, on the first routed database of the
+layout (logs in ``build/checks/run_final/``).
+The last column is the report of ``flow/cts_post.tcl`` in the latest layout run
+(``build/layout/real/logs/asap7/ester_dft/base/4_1_cts.log``), from placement
+estimates. The insertion delays and skews leave out the SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure
+     - Target
+     - First routed run, SS
+     - First routed run, FF
+     - Latest run after the tree, SS
+   * - ``clk`` mean insertion delay
+     - none
+     - 247.0 ps
+     - 150.5 ps
+     - 240.5 ps
+   * - ``clk`` skew over its 12,277 registers
+     - none
+     - 116.1 ps
+     - 79.5 ps
+     - not reported
+   * - ``pclk`` mean insertion delay and skew
+     - none
+     - 117.5 ps, 2.5 ps
+     - 73.5 ps, 1.8 ps
+     - not reported
+   * - SRAM clock ahead of its request registers
+     - 60 ps within 15 ps at SS, positive at FF
+     - 42.4 to 111.0 ps
+     - 24.1 to 56.9 ps
+     - 4.5 to 60.9 ps
+   * - Farthest of the 125 ``clk`` port registers from the mean
+     - 30 ps
+     - +81.0 ps
+     - +47.8 ps
+     - +4.1 ps
+
+Neither run meets the SRAM clock target yet. In the first routed run six SRAMs were
+outside the band at SS, so the SS check failed, and the output port's
+``skid_user[1]`` register lay 81 ps late. The ``pclk`` port registers lay within 1.3 ps
+of their mean.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid over the whole core, the macros included. The SRAMs
+take power on M4 stripes, which are joined to the M5 straps above them. Each pitch
+holds one VDD and one VSS strap.
+
+=====  ==========  ==========  =========  =========  =================================
+Layer  Width (um)  Spacing     Pitch      Offset     Use
+=====  ==========  ==========  =========  =========  =================================
+M1     0.018       none        0.54 um    0          rails along the rows
+M2     0.018       none        0.54 um    0          rails along the rows
+M5     0.12        0.072 um    2.7 um     0.3 um     vertical straps
+M6     0.288       0.096 um    5.4 um     0.513 um   horizontal straps
+M7     0.544       0.544 um    10.8 um    2.7 um     vertical straps
+M8     1.6         1.6 um      10.0 um    2.5 um     horizontal straps
+M9     1.6         1.6 um      10.0 um    2.5 um     vertical straps, the supply pins
+=====  ==========  ==========  =========  =========  =================================
+
+The levels are joined M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9.
+The V6 and V8 arrays use cut pitches of 0.078 um and 0.114 um, wider than the
+defaults, because the default arrays break the V6 spacing rule and the layout's via
+check.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's limit is 3% per rail, 18.9 mV at 0.63 V. The block is expected to
+draw about 150 mW. That figure was set for a core of 0.047 mm2, and the routed core is
+0.054 mm2. Each SRAM is assumed to draw 4 mW at full access, because its model carries
+no power. The grid was sized from the drop that the flow reports after routing, at
+the slow corner, with the flow's default activity and with the SRAMs drawing nothing.
+
+=============================================  ====================  =======  ==================  ==================
+Grid                                           Run                   Power    VDD worst drop      VSS worst drop
+=============================================  ====================  =======  ==================  ==================
+M5 and M6 at 5.4 um, M7 at 21.6 um, M8 and     first routed run      309 mW   58.6 mV (9.30%)     56.8 mV (9.01%)
+M9 at 20 um
+The grid above                                 latest run            299 mW   22.5 mV (3.57%)     21.6 mV (3.42%)
+=============================================  ====================  =======  ==================  ==================
+
+The figures are from ``build/layout/real_final.log`` and from
+``build/layout/real/logs/asap7/ester_dft/base/6_report.log``. The analysis used its
+default feed points, not the chip grid's connections. Scaled to 150 mW, the latest
+grid gives about 11 mV (1.7% to 1.8%) on each rail. This is an estimate, because the
+SRAMs' assumed power sits in the macro rows and not where the default activity puts
+it. The sign-off drop, with
+4 mW in each SRAM and feed points at the chip grid's connections, has not been run
+yet.
+
+Note that in a hierarchy the limit is shared between the levels, because their drops
+add. The block's drop is measured from its own M9 pins and reported against the whole
+3%. The top's own drop, from its supply to the block's M9 pins, comes on top of it, so
+the top must budget its grid to the 3% less the block's figure. If the estimate holds,
+that leaves the top about 1.2%.
+
+Scan
+----
+
+Every flip-flop except the synchronizers' is a scan flip-flop, in sixteen chains.
+Chain 15 holds the ``pclk`` flip-flops and chains 0 to 14 the ``clk`` flip-flops, so no
+chain mixes clock domains. The fourteen synchronizer flip-flops (the three stages of
+each reset synchronizer and the two stages of each two-flop synchronizer) keep their
+plain masters and stay out of the chains, so no chain ends on a synchronizer's first
+stage.
+
+The chains are built by the layout in three steps:
+
+1. After the floorplan, ``flow/scan_replace.tcl`` swaps each DFFHQNx1 to x3 for the
+   SDFHx1 to x3 of the same flavour. SDFH has QN only, so every stage inverts. The
+   script warns where a kept flip-flop is not a synchronizer stage, or where a scan
+   flip-flop samples another clock with no logic between.
+2. After global placement, ``flow/scan_stitch.tcl`` sorts each domain from west to east
+   into strips, one a chain. A chain runs north along the west half of its strip and
+   back south along the east half, so it starts and ends near the scan pins. Each
+   ``scan_out`` is driven through a buffer of its own. The chain list goes to
+   ``scan_chains.txt`` in the flow's results, one line for each flip-flop (chain,
+   position from ``scan_in``, clock, instance).
+3. After the clock tree, the chains are reordered so that the flip-flops of one clock
+   leaf follow each other. Only the order within a chain changes.
+
+In the latest layout run the ``clk`` chains hold 818 flip-flops each and the ``pclk``
+chain 78. The reorder left 630 leaf changes along the chains, as many as before.
+
+In ``shift`` the block is timed with ``scan_en`` and ``scan_mode`` at 1, and the
+layout also times the shift paths at the core period (the ``flow`` mode).
+``scripts/scan_shift.py`` (``make own-check-scan_shift``) traces every chain in the
+routed netlist from ``scan_in[i]`` through buffers and inverters to ``scan_out[i]``,
+compares it with the chain list, and then shifts 128 bits through every chain in the
+simulator and compares them at each scan output. On the first routed run's netlist all
+sixteen chains matched the list and shifted with no wrong or unknown bit
+(``build/checks/run_final/scan_shift.log``). The latest run's netlist has not been
+checked yet.

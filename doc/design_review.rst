@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked concrete cases through it. A second review of the plan and the requirements
+added R13 to R18. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Runs of the testbench are named
+by their plusargs (``test=lengths`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - SRAM clock pins clocked 60 ps after their bank request registers need 123 ps of
+       hold at FF against about 32 ps of arrival on 74 inputs of each of 18 macros
+       (about 9,000 delay cells).
+     - serious
+     - The SRAM clock pins are clocked about 60 ps before the request registers, so
+       hold is met without delay cells and the read path gains 60 ps.
+     - hold slack at FF in both modes after the clock tree and at sign-off, with the
+       count of hold buffers in the run record
+   * - R2
+     - At N = 12 with the Ruritanian map, address 1 has n1 = 3 and address 7 has n1 = 1,
+       so (x1 - x7) W4 takes the wrong sign, and half of the first-pass butterflies of
+       every length are reversed.
+     - serious
+     - The first pass writes the sum to the low half and (x_b - x_(b+N/2)) W^n1(b), with
+       n1(b) unreduced, to the high half. The drain takes the half from k1 modulo 2.
+     - the reference model against a floating-point inverse DFT for all 53 lengths;
+       ``test=lengths`` for P2 = 4, 8 and 1,024
+   * - R3
+     - In the first pass a lane produced the two halves of a word on two cycles, and a
+       write meeting a read waited in a queue, so writes took four cycles or more.
+     - serious
+     - Writes are granted first and a conflicting read stalls before its address
+       register. In the first pass lane 0 forms the sums and lane 1 the differences, so
+       one whole word leaves each cycle.
+     - bank-latency assertions in the bank path, which fire in every testbench run
+   * - R4
+     - With synchronous resets, ``s_axis_tready`` was still 1 at the edge after
+       ``rst_n`` fell, so the equalizer counted a beat that the reset discarded. Clock
+       gates shut in reset left the flip-flops behind them unreset.
+     - serious
+     - Superseded by R16: both reset edges are synchronized and the port registers
+       are reset one cycle before the logic behind them. Every clock gate is enabled
+       while its domain is in reset.
+     - ``test=core_reset``, ``test=apb_reset`` and the four-state check after reset
+   * - R5
+     - Fill and drained pointers modulo 4,096 cannot tell a full set from an empty one.
+       A lone 3,240-point user at 0 to 3,239 and a fill from 3,240 meet at 0 after 856
+       samples.
+     - serious
+     - The pointers carry a lap bit (13 bits), and the fill writes while F - D modulo
+       8,192 is below 4,096.
+     - ``test=backpressure`` with back-to-back 3,240-point users and long output
+       back-pressure
+   * - R6
+     - A push raised before ``rst_n`` fell ended with PSLVERR, was retried, and the core
+       served the old request too, so the descriptor was queued twice.
+     - serious
+     - PSLVERR for a core in reset is decided only before the request is raised. A
+       raised request always completes its handshake after the core reset.
+     - ``test=reset_sweep``: a core reset of 1 to 40 cycles across a push, one
+       descriptor per OKAY and none per PSLVERR
+   * - R7
+     - An early TLAST on beat 3,239 of a 3,240-point user left an odd base or shifted
+       every later user by one sample. Late TLAST, tag mismatch and an empty queue had
+       no outcome.
+     - serious
+     - The fill writes exactly N samples, pads an early end with zeros, drops beats
+       past N, takes a mismatched tag as data and counts each case. A push to a full
+       queue ends with PSLVERR.
+     - ``test=errors``, each error followed by good users
+   * - R8
+     - At six lanes a lone 3,240-point user needs 3,990 cycles against the scaled 4,000,
+       with nothing left for the swap.
+     - serious if six lanes were chosen
+     - LANES stays 4 unless the first synthesis is far from 50,000 cells.
+     - the first synthesis and the LANES decision in the run records
+   * - R9
+     - Ten users of 324 with a 30-cycle gap after every pass take 6,660 cycles against
+       6,583 per carrier-symbol.
+     - moderate
+     - The sequencer fills one user's gap with another user's pass.
+     - the cycle model's report and ``test=workload``
+   * - R10
+     - A W_729 table split by halves put entries 9n and 18n in T0, about 110 stall
+       cycles in one pass.
+     - moderate
+     - The table is split by entry parity, both lane pairs use the same offset in
+       radix-3 passes, and one lookup serves both, so the twiddle unit never stalls.
+     - the twiddle unit's conflict assertion in every run
+   * - R11
+     - A set of nine users took nine queue entries, the other set waited for a tenth,
+       and the swap waited for the fill (deadlock).
+     - moderate
+     - Superseded by R14: users move from the queue into per-set tables at fill time.
+     - ``test=multi_user`` with symbols of 9 and 16 users
+   * - R12
+     - ``s_axis_tready``'s 287 ps assumed its register at the mean clock arrival. A
+       register behind a port-path clock gate misses it.
+     - moderate
+     - Port registers are clocked from ungated branches within 30 ps of the mean
+       arrival.
+     - sign-off's port budgets and clocks checks in ``func``
+   * - R13
+     - A single symbol of value 1 at position 1, precoded by the 3GPP formula, came out
+       at position 11 with a forward DFT, and every output but 0 and N/2 was reversed.
+     - serious
+     - The transform is the inverse DFT, with a positive exponent in every butterfly
+       and twiddle, and no scale but the block exponent.
+     - the model's check on 3GPP-precoded QPSK users and the ``qpsk`` vectors in
+       ``test=lengths``
+   * - R14
+     - A carrier of one 2,700-point and eight 72-point users needed two sets, about
+       10,200 cycles per carrier-symbol against 6,583.
+     - serious
+     - Descriptors move from the queue into separate 16-user fill, kernel and drain
+       tables, and a set closes at its sixteenth user.
+     - the cycle model's swap period and ``test=workload``
+   * - R15
+     - The last symbol of a burst waited for the next burst's data, over a million
+       cycles, because the fill set was not closed.
+     - serious
+     - The sets also swap when the fill set has accepted no beat.
+     - ``test=workload`` (a lone user marked last, then an idle input)
+   * - R16
+     - The asynchronous AND gate on ``s_axis_tready`` could fall close to a clock edge
+       and split the equalizer's flip-flops, and the raw reset edge reached synchronous
+       logic and SRAM writes.
+     - serious
+     - Both reset edges are synchronized. The port registers are reset from the second
+       stage and the rest from the third. There is no AND gate and no exception.
+     - ``test=core_reset`` and the crossing check at sign-off
+   * - R17
+     - After a core reset in mid-user, the rest of the interrupted user was taken as the
+       next user, and every later user shifted by one.
+     - serious
+     - After a core reset the input drops beats until one carries the head
+       descriptor's tag, and a tag change also ends the dropping of excess beats.
+     - ``test=core_reset`` and ``test=errors``
+   * - R18
+     - A radix-5 butterfly followed by a radix-2 butterfly of another user needed the
+       same lane output cycles, and a bank stall inside a butterfly broke the fixed
+       delay.
+     - serious
+     - A lane emits its outputs a fixed time after a butterfly's last input, and the
+       sequencer spaces the last inputs by the previous radix.
+     - the lane timing assertions and ``test=multi_user``
