@@ -1,0 +1,17 @@
+# Team tools
+
+SYNTHESIS := gatesyn
+ROUTER := /usr/local/bin/laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Step commands
+SYNTHESIZE := tools/synthesize.sh
+PROVE_EQUAL := tools/equivalence.sh
+RUN_ROUTER = $(ROUTER) -exit -no_init -threads $(THREADS)
+export SIMULATE := $(abspath tools/simulate.sh)
+
+# Versions, so that a new tool reruns its steps
+SYNTHESIS_VERSION = $(shell $(SYNTHESIS) --version 2>&1 | tail -1)
+ROUTER_VERSION = $(shell $(ROUTER) -version 2>&1 | tail -1)
+EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version 2>&1 | tail -1)
