@@ -1,0 +1,224 @@
+# Ester-DFT build
+
+SHELL := /bin/bash
+include tools/tools.mk
+
+TOP := ester_dft
+THREADS ?= 4
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export PLATFORM_DIR
+
+SDC := flow/constraints/ester_dft.sdc
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SLOW_LIBERTY := $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*)) \
+	$(LIB_DIR)/fakeram_256x64.lib
+SLVT_LIMIT := 32
+
+# Build folders
+SYNTH_DIR := build/synth
+FLOW_WORK ?= build/flow
+EQUIV_DIR ?= build/equiv
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+PLACED := $(FLOW_WORK)/placed
+PLACED_DEF := $(PLACED)/$(TOP).def
+PLACED_NETLIST := $(PLACED)/$(TOP).v
+VIEWS := $(FLOW_WORK)/views
+
+.PHONY: all synth place route final views equiv early bench signoff ci clean FORCE
+all: place
+
+# Rewrite a stamp only when its inputs' content or its settings change, so
+# that a stage reruns on a real change and never on a date alone.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	$(call update_stamp,$(RTL) $(SDC) tools/synthesis.tcl tools/synthesize.sh flow/netlist_stats.py,"files $(RTL)" "$(SYNTHESIS_VERSION)")
+
+$(NETLIST): $(SYNTH_DIR)/inputs.stamp
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $@
+	printf '%s\n' $(RTL) > $(SYNTH_DIR)/rtl.f
+	$(SYNTHESIZE) $(SYNTH_DIR)/rtl.f $(SDC) $(SYNTH_DIR) $(THREADS)
+	$(PYTHON) flow/netlist_stats.py --netlist $@ --liberty $(SLOW_LIBERTY) --json $(SYNTH_DIR)/stats.json
+
+# Layout flow
+# The flow takes the synthesized netlist as it stands. Its own synthesis step
+# is held off with -o, so a changed netlist starts the flow afresh instead.
+# The platform overwrites DONT_USE_CELLS from the design's settings, so the
+# list goes on the command line. It bars what synthesis bars.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) \
+	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
+FLOW_INPUTS = $(NETLIST) $(SDC) $(sort $(filter-out %.pyc,$(shell find flow -type f)))
+
+$(FLOW_WORK)/inputs.stamp: FORCE $(NETLIST)
+	$(call update_stamp,$(FLOW_INPUTS),"$(ROUTER_VERSION)" "flow $(FLOW_HOME)")
+
+$(RESULTS)/1_2_yosys.v: $(FLOW_WORK)/inputs.stamp $(NETLIST)
+	rm -rf $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/asap7/$(TOP)) $(PLACED) $(VIEWS)
+	mkdir -p $(RESULTS)
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(NETLIST) $@
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/1_2_yosys.v
+	$(FLOW_RUN) $(abspath $@)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/3_3_place_gp.odb
+	$(FLOW_RUN) $(abspath $@)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(FLOW_RUN) $(abspath $@) $(abspath $(RESULTS))/6_final.def $(abspath $(RESULTS))/6_final.v
+
+# Check and export the placed design
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS)/3_3_place_gp.odb flow/check_flow.tcl
+	mkdir -p $(PLACED)
+	PLACED_DB=$< PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) SDC_FILE=$(abspath $(SDC)) \
+	$(RUN_ROUTER) flow/check_flow.tcl 2>&1 | tee $(PLACED)/check.log; test $${PIPESTATUS[0]} -eq 0
+	grep -qx 'check_flow: 0 failures' $(PLACED)/check.log
+
+place: $(PLACED_DEF)
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+# Hand-off views
+VIEW_CORNERS := SS TT FF
+views: $(RESULTS)/6_final.gds flow/write_views.tcl
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp $(SDC) $(VIEWS)/$(TOP).sdc
+	for corner in abstract $(VIEW_CORNERS); do \
+		echo "views: $$corner"; \
+		FINAL_DB=$(RESULTS)/6_final.odb FINAL_SPEF=$(VIEWS)/$(TOP).spef VIEWS_DIR=$(VIEWS) \
+		VIEW_CORNER=$$corner SDC_FILE=$(abspath $(SDC)) \
+		$(RUN_ROUTER) flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(EQUIV_DIR)/passed
+
+# The proof goes through the synthesized netlist: the RTL against it, guided
+# by the synthesis hints, then it against the placed netlist register by register.
+$(EQUIV_DIR)/inputs.stamp: FORCE $(PLACED_NETLIST) $(NETLIST)
+	$(call update_stamp,$(RTL) $(NETLIST) $(PLACED_NETLIST) tools/equivalence.sh $(wildcard tools/equivalence_*.yaml),"$(EQUIVALENCE_VERSION)")
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp
+	rm -f $@
+	$(PROVE_EQUAL) $(PLACED_NETLIST) $(NETLIST) $(SYNTH_DIR)/hints $(SYNTH_DIR)/rtl.f $(EQUIV_DIR) $(THREADS)
+	touch $@
+
+# Constraints and taps before routing
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# Testbench
+bench:
+	@test -f tb/run.py || { echo "bench: tb/run.py is missing"; exit 1; }
+	$(PYTHON) tb/run.py --simulator tools
+
+# Sign-off from a clean checkout
+OWN_CHECKS = \
+	"$(PYTHON) flow/netlist_stats.py --netlist $(RESULTS)/6_final.v --liberty $(SLOW_LIBERTY) --max-slvt-pct $(SLVT_LIMIT)" \
+	"$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt"
+
+signoff: $(PLACED_DEF) final views
+	signoff run signoff/$(TOP).toml
+	@failed=0; for check in $(OWN_CHECKS); do \
+		echo "== $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# Own sign-off scripts, for what the sign-off command does not measure
+# A check passes only when it exits with 0 and prints its PASS line, so a
+# script that cannot run, or stops early, counts as failed.
+OWN_CHECKS += "$(MAKE) --no-print-directory own-checks"
+CHECKS_DIR := build/checks
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_DB := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+SCAN_CHAINS := $(RESULTS)/scan_chains.txt
+ROUTED_SESSION = ROUTED_DB=$(FINAL_DB) SPEF_FILE=$(wildcard $(FINAL_SPEF)) SDC_FILE=$(abspath $(SDC)) \
+	CHECKS_DIR=$(CHECKS_DIR)/timing LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl)
+OWN_CHECK_NAMES := scan_shift four_state vt_share outline clock_tree_SS clock_tree_FF farthest_bank
+own_check_scan_shift = $(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	--work $(CHECKS_DIR)/scan --threads $(THREADS)
+own_check_four_state = $(PYTHON) scripts/four_state.py --netlist $(NETLIST) --netlist $(FINAL_NETLIST) \
+	--work $(CHECKS_DIR)/four_state --threads $(THREADS)
+own_check_vt_share = $(PYTHON) scripts/vt_share.py $(FINAL_DEF) --max-percent $(SLVT_LIMIT)
+own_check_outline = $(PYTHON) scripts/outline.py $(FINAL_DEF) --synth-netlist $(NETLIST)
+own_check_clock_tree_SS = CORNER=SS $(ROUTED_SESSION) $(RUN_ROUTER) scripts/clock_tree.tcl
+own_check_clock_tree_FF = CORNER=FF $(ROUTED_SESSION) $(RUN_ROUTER) scripts/clock_tree.tcl
+own_check_farthest_bank = CORNER=SS $(ROUTED_SESSION) $(RUN_ROUTER) scripts/farthest_bank.tcl
+
+.PHONY: own-checks $(addprefix own-check-,$(OWN_CHECK_NAMES))
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; for name in $(OWN_CHECK_NAMES); do \
+		echo "== $$name"; \
+		if $(MAKE) --no-print-directory own-check-$$name; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); echo "== $$name FAILED"; \
+		fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+$(addprefix own-check-,$(OWN_CHECK_NAMES)): own-check-%:
+	@mkdir -p $(CHECKS_DIR)
+	$(own_check_$*) 2>&1 | tee $(CHECKS_DIR)/$*.log; test $${PIPESTATUS[0]} -eq 0
+	@grep -q '^PASS ' $(CHECKS_DIR)/$*.log || { echo "$*: no PASS line in $(CHECKS_DIR)/$*.log"; exit 1; }
+
+# Continuous integration
+CI_STEPS := ci-lock-design-bench ci-bench ci-place ci-equiv ci-early ci-floorplan
+CI_FLOW_WORK := build/ci/flow
+
+# Steps after the placement need its results, so they count as failed unrun
+# when it fails.
+ci:
+	@passed=0; failed=0; placed=1; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if [ $$placed -eq 0 ] && [[ $$step =~ ^ci-(equiv|early|floorplan)$$ ]]; then \
+			failed=$$((failed + 1)); echo "== $$step FAILED: not run, the placement failed"; \
+		elif $(MAKE) --no-print-directory $$step FLOW_WORK=$(CI_FLOW_WORK); then \
+			passed=$$((passed + 1)); echo "== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "== $$step FAILED"; \
+			if [ $$step = ci-place ]; then placed=0; fi; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: $(CI_STEPS)
+ci-lock-design-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+ci-place: place synth
+	@cat $(SYNTH_DIR)/stats.json
+
+ci-equiv: equiv
+
+ci-early: early
+
+ci-floorplan: $(PLACED_DEF)
+	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt
+
+ci-bench: bench
+
+clean:
+	rm -rf build/synth build/flow build/equiv build/ci

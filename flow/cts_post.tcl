@@ -1,0 +1,330 @@
+# Clock tree completion
+
+source $::env(LAYOUT_SCRIPTS)/scan_common.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the rise arrival of a pin at a corner, midway between early and late (ps)
+proc rise_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 951 "No rise arrival of clk at [get_full_name $pin]."
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc bank_registers {block prefix} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}\[./\]" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  if {![llength $registers]} {
+    utl::error FLW 952 "Bank $prefix has no request register."
+  }
+  return $registers
+}
+
+proc bank_arrival {registers scene} {
+  mean [lmap inst $registers {rise_arrival [get_pins "[$inst getName]/CLK"] $scene}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# List the nets of the tree above a leaf net, with no inverter between
+proc tree_ancestors {net} {
+  set found {}
+  set inverted 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      set driver [$driver getInst]
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName] -> kind]} {
+      return $found
+    }
+    if {$kind ne "BUF"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {!$inverted && [llength [$net getITerms]] > 0} {
+      lappend found $net
+    }
+  }
+}
+
+# Find the port registers, the first flip-flops behind the stream inputs
+# and the last ones before the stream outputs, through the logic between
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getType] ne "BLOCK"}
+}
+proc port_registers {block ports direction} {
+  set found {}
+  set seen [dict create]
+  set pending {}
+  foreach name $ports {
+    lappend pending [[$block findBTerm $name] getNet]
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        lappend found [$inst getName]
+        continue
+      }
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set follow [expr {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if {$follow && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+set stream_inputs {}
+set stream_outputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^[sm]_axis_} $name]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend stream_inputs $name
+  } else {
+    lappend stream_outputs $name
+  }
+}
+set port_registers [lsort -unique [concat \
+  [port_registers $block $stream_inputs in] [port_registers $block $stream_outputs out]]]
+
+# Clock each SRAM through a buffer of its own beside its clock pin, fed from
+# a net of the tree above its request registers, so that its edge comes
+# about 60 ps before the mean of theirs. The registers then hold the SRAM
+# inputs without delay cells, and the read cycle gains the offset. The buffer
+# keeps the SRAM's 25 fF off the tree. The four nets above the registers'
+# leaf net are tried with three buffer sizes, and the pair nearest the offset
+# at the slow corner is kept. BUFx2 is left out, since its slew at the SRAM
+# pin passes the 60 ps that clock pins may have at the typical corner. Only nets whose drivers lie within 100 um are
+# tried: longer wires load the upper tree and move the port registers.
+set offset 60.0
+set reach 100.0
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set trials [dict create]
+set best [dict create]
+set buffers [dict create]
+set registers [dict create]
+dict for {name net_name} $::sram_clock_nets {
+  set macro [$block findInst $name]
+  set clock_pin [$macro findITerm clk]
+  set prefix [lindex [split $name ./] 0]
+  dict set registers $name [bank_registers $block $prefix]
+
+  # Put the buffer in the channel beside the pin
+  set box [$clock_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {[$macro getOrient] in {MY R180} ? 1 : -1}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sizes 0]] "${prefix}_sram_clock_buffer"]
+  $buffer setLocation [expr {$x + $side * round(2.5 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect [odb::dbNet_create $block "${prefix}_sram_clock"]
+  $clock_pin connect [[$buffer findITerm Y] getNet]
+  dict set buffers $name $buffer
+
+  # List the nets above the leaf net that clocks most of the registers
+  set leaves [dict create]
+  foreach inst [dict get $registers $name] {
+    dict incr leaves [[$inst findITerm CLK] getNet]
+  }
+  set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
+  set tries {}
+  foreach net [lrange [tree_ancestors $leaf] 0 3] {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_box [$driver getBBox]
+    if {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y) > $reach * $dbu} {
+      continue
+    }
+    foreach size $sizes {
+      lappend tries [list $net $size]
+    }
+  }
+  if {![llength $tries]} {
+    utl::error FLW 953 "No clock tree net above the request registers of $name."
+  }
+  dict set trials $name $tries
+  dict set best $name [list 1e9 [lindex $tries 0 0] [lindex $tries 0 1]]
+}
+
+proc feed_buffer {buffer net size} {
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+}
+
+proc offset_error {name registers offset} {
+  expr {abs([bank_arrival $registers slow] - [rise_arrival [get_pins "$name/clk"] slow] - $offset)}
+}
+
+# Time every try, all SRAMs at once
+set round 0
+while {1} {
+  set open 0
+  dict for {name tries} $trials {
+    if {[llength $tries] > $round} {
+      feed_buffer [dict get $buffers $name] {*}[lindex $tries $round]
+      incr open
+    }
+  }
+  if {!$open} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {name tries} $trials {
+    if {[llength $tries] > $round} {
+      set error [offset_error $name [dict get $registers $name] $offset]
+      if {$error < [lindex [dict get $best $name] 0]} {
+        dict set best $name [list $error {*}[lindex $tries $round]]
+      }
+    }
+  }
+  incr round
+}
+dict for {name result} $best {
+  feed_buffer [dict get $buffers $name] {*}[lrange $result 1 2]
+}
+
+# Tries of one SRAM shift the others, so try again, one SRAM at a time,
+# where the offset is still more than 20 ps off
+estimate_parasitics -placement
+set retried 0
+dict for {name tries} $trials {
+  set buffer [dict get $buffers $name]
+  set error [offset_error $name [dict get $registers $name] $offset]
+  if {$error <= 20.0} {
+    continue
+  }
+  incr retried
+  set kept [list $error {*}[lrange [dict get $best $name] 1 2]]
+  foreach try $tries {
+    feed_buffer $buffer {*}$try
+    estimate_parasitics -placement
+    set error [offset_error $name [dict get $registers $name] $offset]
+    if {$error < [lindex $kept 0]} {
+      set kept [list $error {*}$try]
+    }
+  }
+  feed_buffer $buffer {*}[lrange $kept 1 2]
+  dict set best $name $kept
+}
+# Where no net clocks the SRAM early enough, delay its request registers
+# instead: put one buffer, or two for a shortfall over 45 ps, between each
+# of their leaf nets and them. They take their address from a register in
+# the band, so the delay also widens that path.
+estimate_parasitics -placement
+set delayed 0
+dict for {name buffer} $buffers {
+  set shortfall [expr {$offset - ([bank_arrival [dict get $registers $name] slow] - [rise_arrival [get_pins "$name/clk"] slow])}]
+  if {$shortfall <= 20.0} {
+    continue
+  }
+  set prefix [lindex [split $name ./] 0]
+  set leaves [dict create]
+  foreach inst [dict get $registers $name] {
+    dict lappend leaves [[$inst findITerm CLK] getNet] "[$inst getName]/CLK"
+  }
+  set stages [expr {$shortfall > 45.0 ? 2 : 1}]
+  set count 0
+  dict for {leaf pins} $leaves {
+    set first [[$block findInst [string range [lindex $pins 0] 0 end-4]] findITerm CLK]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$first getNet] getName] -load_pins [get_pins $pins] \
+        -buffer_name "${prefix}_request_delay_$count" -net_name "${prefix}_request_clock_$count"
+      set_dont_touch [get_cells [[[driver_of [$first getNet]] getInst] getName]]
+      incr count
+    }
+  }
+  incr delayed
+}
+dict for {name buffer} $buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+utl::info FLW 955 "SRAM clock buffers placed after $round rounds of trials, $retried SRAMs tried again alone, request registers delayed at $delayed."
+
+# Report the SRAM clock offsets at both corners
+estimate_parasitics -placement
+puts "SRAM clock before its request registers (ps):"
+puts [format "  %-28s %-20s %8s %8s" SRAM buffer slow fast]
+dict for {name result} $best {
+  set line [format "  %-28s %-20s" $name [lindex $result 2]]
+  foreach scene {slow fast} {
+    set gap [expr {[bank_arrival [dict get $registers $name] $scene] - [rise_arrival [get_pins "$name/clk"] $scene]}]
+    append line [format " %8.1f" $gap]
+  }
+  puts $line
+}
+
+# Reorder the scan chains by clock leaf
+source $::env(LAYOUT_SCRIPTS)/scan_reorder.tcl
+
+# Re-read the constraints now that the tree is built, so that the port
+# budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the port registers against the mean arrival of the clk registers
+set clock_registers {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [flop_clock $inst] eq "clk"} {
+    lappend clock_registers [$inst getName]
+  }
+}
+foreach scene {slow fast} {
+  set all [mean [lmap name $clock_registers {rise_arrival [get_pins $name/CLK] $scene}]]
+  set worst 0.0
+  set worst_name ""
+  foreach name $port_registers {
+    set gap [expr {[rise_arrival [get_pins $name/CLK] $scene] - $all}]
+    if {abs($gap) > abs($worst)} {
+      set worst $gap
+      set worst_name $name
+    }
+  }
+  utl::info FLW 954 [format "%s: mean clk arrival %.1f ps, %d port registers, farthest %+.1f ps (%s)" \
+    $scene $all [llength $port_registers] $worst $worst_name]
+}
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,12 @@
+# Wire parasitics for estimates
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate clock wires on M5, where the tree is routed, in place of the
+# platform's average, which is nearly three times as resistive.
+set_wire_rc -clock -layer M5
+
+# Give M8 and M9 the resistance that the platform lacks, without which the
+# drop analysis stops.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

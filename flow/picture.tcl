@@ -1,0 +1,47 @@
+# Layout picture
+
+# Take the routed layout and write an 800 px picture unless told otherwise
+set root [file dirname [file dirname [file normalize [info script]]]]
+array set picture [list \
+  PICTURE_DEF $root/build/flow/results/asap7/ester_dft/base/6_final.def \
+  PICTURE_PNG $root/build/layout/ester_dft.png \
+  PICTURE_WIDTH 800 \
+  FLOW_HOME /opt/orfs/flow]
+foreach name [array names picture] {
+  if {[info exists ::env($name)]} {
+    set picture($name) $::env($name)
+  }
+}
+
+set platform $picture(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $picture(PICTURE_DEF)
+
+# Show cells, macros, pins and signal wires, and leave out the tracks and the
+# power grid, which would cover the rest
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Misc/Instances/Pin Names" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+
+# Save the die, or the part of it that PICTURE_AREA names (um)
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
+file mkdir [file dirname $picture(PICTURE_PNG)]
+file delete -force $picture(PICTURE_PNG)
+save_image -area $area -width $picture(PICTURE_WIDTH) $picture(PICTURE_PNG)
+if {![file exists $picture(PICTURE_PNG)]} {
+  puts "picture: no image written to $picture(PICTURE_PNG)"
+  exit 1
+}
+puts "picture: wrote $picture(PICTURE_PNG)"

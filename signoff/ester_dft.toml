@@ -1,0 +1,92 @@
+# Ester-DFT sign-off configuration
+
+include = "signoff/ester_dft.limits.toml"
+design = "design.json"
+
+# The final layout; -D layout=PATH judges another, such as a placed DEF
+# for the checks that need no routing.
+[vars]
+layout = "build/flow/results/asap7/ester_dft/base/6_final"
+
+[files]
+synth = "build/synth/ester_dft.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ester_dft.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ester_dft.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# The gate simulations use the testbench's SRAM model, as the RTL runs do.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement, so the RTL has scan ports but no chains"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan shift scan_mode bypasses the reset synchronizers, so each reset port drives its own domain directly and is timed as an input of that domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted and released through its three-flop synchronizer, so both edges are synchronous to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset is asserted and released through its three-flop synchronizer, so both edges are synchronous to pclk"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request"]
+reason = "four-phase request, held until the acknowledge is seen, into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge"]
+reason = "four-phase acknowledge, held until the request falls, into the APB side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write", "u_apb_slave.request_address", "u_apb_slave.request_data"]
+reason = "the access is held from before the request rises until the acknowledge returns, and the core loads it only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data", "u_registers.response_error"]
+reason = "the response is held from before the acknowledge rises until the next request, and the APB side loads it only on its synchronized acknowledge"
+
+# Reset flags, each domain's reset seen by the other
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage_2", "u_core_reset.stage_3", "u_apb_reset.stage_2", "u_apb_reset.stage_3"]
+modes = ["func"]
+reason = "a domain's reset state is a level that changes only through its own synchronizer and is synchronized again by two flops on the other side"
+
+# Static drop is fed at points that stand for the chip grid's connections to
+# the block's M9 straps (VDD and VSS alternate at a 10 um pitch). They are set
+# once the outline is fixed at RTL freeze; until then each supply is fed over
+# its whole M9 pins, which reads low.
+[power]
+mode = "func"
+workload = "test=workload"
+# sources.VDD = [["M9", X, Y], ...]
+# sources.VSS = [["M9", X, Y], ...]
