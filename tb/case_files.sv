@@ -57,15 +57,92 @@ class case_files;
     return 1;
   endfunction
 
+  static function int magnitude_bits(logic [15:0] part);
+    logic [14:0] magnitude;
+    int bits;
+    magnitude = part[15] ? ~part[14:0] : part[14:0];
+    bits = 0;
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      if (magnitude[bit_index]) bits = bit_index + 1;
+    end
+    return bits;
+  endfunction
+
+  static function logic [15:0] round_part(logic [15:0] part, int scale);
+    logic signed [16:0] value;
+    value = 17'(signed'(part));
+    if (scale > 0) value = (value + (17'sd1 <<< (scale - 1))) >>> scale;
+    return value[15:0];
+  endfunction
+
+  // A user whose only nonzero input is sample 0 keeps that value in every
+  // element of every pass, always under a unit twiddle, so each output is
+  // the sample rounded once for each pass scale. The scale limits are 2 for
+  // the radix-2 passes and 3 for the others.
+  static function int single(int points, logic [31:0] sample, string file_path);
+    int rest;
+    int a;
+    int b;
+    int c;
+    int limits [$];
+    int scales [$];
+    int headroom;
+    int scale;
+    logic [15:0] real_part;
+    logic [15:0] imaginary_part;
+
+    rest = points / 12;
+    a = 0;
+    b = 0;
+    c = 0;
+    while (rest > 1 && rest % 2 == 0) begin rest = rest / 2; a++; end
+    while (rest > 1 && rest % 3 == 0) begin rest = rest / 3; b++; end
+    while (rest > 1 && rest % 5 == 0) begin rest = rest / 5; c++; end
+    limits.push_back(2);
+    for (int i = 0; i < (a + 1) / 2; i++) limits.push_back(3);
+    if ((a + 1) % 2 == 1) limits.push_back(2);
+    for (int i = 0; i <= b; i++) limits.push_back(3);
+    for (int i = 0; i < c; i++) limits.push_back(3);
+
+    real_part = sample[15:0];
+    imaginary_part = sample[31:16];
+
+    // Keep the scales in a queue, because an integer summed in this loop
+    // reads back as zero after it in Verilator 5.046.
+    for (int i = 0; i < limits.size(); i++) begin
+      headroom = 15 - (magnitude_bits(real_part) > magnitude_bits(imaginary_part) ? magnitude_bits(real_part) : magnitude_bits(imaginary_part));
+      scale = limits[i] > headroom ? limits[i] - headroom : 0;
+      scales.push_back(scale);
+      real_part = round_part(real_part, scale);
+      imaginary_part = round_part(imaginary_part, scale);
+    end
+
+    path.push_back(file_path);
+    length.push_back(points);
+    exponent.push_back(scales.sum());
+    base.push_back(store.size());
+    store.push_back(sample);
+    for (int i = 1; i < points; i++) store.push_back(32'h0);
+    for (int i = 0; i < points; i++) store.push_back({imaginary_part, real_part});
+    return path.size() - 1;
+  endfunction
+
   // Load tests/cases/user_<N>_<name>.hex once and return its index, or -1.
+  // The name single_<8 hex digits> stands for a user of that sample and
+  // zeros, whose result is computed here.
   static function int load(int points, string name);
     string file_path;
     logic [63:0] values [$];
+    logic [31:0] sample;
     int index;
 
     file_path = $sformatf("tests/cases/user_%0d_%s.hex", points, name);
     foreach (path[i]) begin
       if (path[i] == file_path) return i;
+    end
+    if (name.len() == 15 && name.substr(0, 6) == "single_" && is_hex(name.substr(7, 14))) begin
+      void'($sscanf(name.substr(7, 14), "%h", sample));
+      return single(points, sample, file_path);
     end
     if (!read_values(file_path, 8, values)) return -1;
     if (values.size() < 2 || values[0] != 64'(points)) begin

@@ -852,6 +852,11 @@ module ester_dft_tb;
     void'(user(60, "random", 4, 1'b1));
     void'(user(1080, "padded_1000", 5, 1'b0, EARLY, 1000));
     void'(user(12, "random", 6, 1'b1));
+
+    // TLAST on the first beat, the user then being that sample and zeros
+    void'(user(12, "single_7fff8000", 7, 1'b1, EARLY, 1));
+    void'(user(2160, "single_c0de1234", 8, 1'b0, EARLY, 1));
+    void'(user(36, "random", 9, 1'b1));
     wait_outputs("early TLAST");
     check_error_state("after early TLAST");
 
