@@ -366,7 +366,9 @@ enabled while its domain is in reset.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` are
 1, both clocks run at 100 MHz and the reset synchronizers are bypassed by
-``scan_mode``. Every flip-flop but the synchronizers' is a scan flip-flop, in sixteen
+``scan_mode``. Each domain passes its reset state to the other only while
+``scan_mode`` is 0, so in shift the reset ports reach no synchronizer of the other
+clock. Every flip-flop but the synchronizers' is a scan flip-flop, in sixteen
 chains that never mix clock domains. Clock gates are the kit's ICG cells behind a
 wrapper, with the test enable tied to ``scan_en``.
 

@@ -322,6 +322,9 @@ foreach scene {slow fast} {
   }
   utl::info FLW 954 [format "%s: mean clk arrival %.1f ps, %d port registers, farthest %+.1f ps (%s)" \
     $scene $all [llength $port_registers] $worst $worst_name]
+  if {abs($worst) > 30.0} {
+    utl::warn FLW 956 "Port register $worst_name is clocked more than 30 ps from the mean at the $scene corner."
+  }
 }
 
 # Repair setup and hold at both corners

@@ -21,13 +21,14 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $picture(PICTURE_DEF)
 
-# Show cells, macros, pins and signal wires, and leave out the tracks and the
-# power grid, which would cover the rest
+# Show the macros, their pin channels and the clock tree, and leave out the
+# tracks, the power grid and the signal wires, which would cover the rest
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Instances/Pin Names" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Signal" visible false
 
 # Save the die, or the part of it that PICTURE_AREA names (um)
 set die [[ord::get_db_block] getDieArea]

@@ -75,9 +75,9 @@ proc place_row {names layer axis centre fixed pitch offset step} {
   set position $first
   foreach name $names {
     if {$axis eq "x"} {
-      place_pin -pin_name $name -layer $layer -location [list $position $fixed]
+      place_pin -pin_name $name -layer $layer -location [list $position $fixed] -force_to_die_boundary
     } else {
-      place_pin -pin_name $name -layer $layer -location [list $fixed $position]
+      place_pin -pin_name $name -layer $layer -location [list $fixed $position] -force_to_die_boundary
     }
     set position [expr {$position + $spacing}]
   }

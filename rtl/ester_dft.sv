@@ -44,6 +44,15 @@ module ester_dft
   logic apb_port_reset;
   logic apb_reset;
 
+  // Each domain's reset state is passed to the other only in functional mode.
+  // In scan shift the resets bypass their synchronizers and the flags are
+  // unused, so holding them off keeps the reset ports out of the crossings.
+  logic core_reset_flag;
+  logic apb_reset_flag;
+
+  assign core_reset_flag = core_port_reset & ~scan_mode;
+  assign apb_reset_flag = apb_port_reset & ~scan_mode;
+
   reset_sync u_core_reset (
     .clk         (clk),
     .reset_n     (rst_n),
@@ -81,7 +90,7 @@ module ester_dft
     .apb_prdata      (apb_prdata),
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
-    .core_port_reset (core_port_reset),
+    .core_port_reset (core_reset_flag),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
@@ -115,7 +124,7 @@ module ester_dft
     .clk               (clk),
     .port_reset        (core_port_reset),
     .logic_reset       (core_reset),
-    .apb_port_reset    (apb_port_reset),
+    .apb_port_reset    (apb_reset_flag),
     .request           (request),
     .request_write     (request_write),
     .request_address   (request_address),
