@@ -129,7 +129,8 @@ by their plusargs (``test=lengths`` and so on).
        cycles, because the fill set was not closed.
      - serious
      - The sets also swap when the fill set has accepted no beat.
-     - ``test=workload`` (a lone user marked last, then an idle input)
+     - ``test=workload``: the next burst's descriptor is pushed ahead of the lone
+       3,240-point user's results and its data is held back until they have left
    * - R16
      - The asynchronous AND gate on ``s_axis_tready`` could fall close to a clock edge
        and split the equalizer's flip-flops, and the raw reset edge reached synchronous

@@ -1162,6 +1162,7 @@ module ester_dft_tb;
   // 3,276 subcarriers of a 100 MHz carrier, sent back to back.
   task automatic run_workload();
     user_record lone;
+    user_record follower;
     user_record symbol_first [4];
     logic [31:0] value;
     realtime start_time;
@@ -1185,8 +1186,16 @@ module ester_dft_tb;
     // lone full-size user: cycles from its TLAST beat to its first output
     clk_cycles(100);
     lone = user(3240, "random", 9, 1'b1);
+
+    // The next burst's descriptor comes ahead of its data, which is held back
+    // until the lone user has left. Its results must not wait for that data.
+    follower = add_user(60, "random", 10, 1'b1);
+    push_queue.push_back(follower);
     wait_outputs("lone 3,240-point user");
     $display("FIGURE cycles_3240 %0d", lone.first_output_cycle - lone.tlast_cycle);
+    clk_cycles(200);
+    send_user(follower);
+    wait_outputs("next burst's user, sent late");
   endtask
 
   //--------------------------------------------------------------------------
