@@ -30,6 +30,22 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Nets/Signal" visible false
 
+# Colour the units so that the floorplan reads at a glance
+set groups {
+  0 u_lane_pair_0*
+  0 u_lane_pair_1*
+  1 u_sequencer*
+  2 u_crossbar*
+  3 u_fill* 3 u_input_port*
+  4 u_drain* 4 u_output_port*
+  5 u_twiddle_unit*
+  6 u_sets* 6 u_registers* 6 u_apb_slave*
+  7 u_data_bank_*
+}
+foreach {colour pattern} $groups {
+  select -type Inst -name $pattern -highlight $colour
+}
+
 # Save the die, or the part of it that PICTURE_AREA names (um)
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -157,4 +157,7 @@ foreach name $inputs {
     }
   }
 }
+# Tie the new scan-out buffers to the supplies
+global_connect
+
 utl::info FLW 936 "Scan stitch: $total flip-flops in $chain_count chains, list in $::env(SCAN_CHAIN_FILE)."

@@ -90,3 +90,10 @@ mode = "func"
 workload = "test=workload"
 # sources.VDD = [["M9", X, Y], ...]
 # sources.VSS = [["M9", X, Y], ...]
+
+# Registers are 32 bits at word-aligned byte addresses, so the low two
+# address bits carry nothing (the interface, section Registers).
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word aligned and the interface ignores their two low bits"
