@@ -190,7 +190,7 @@ $(addprefix own-check-,$(OWN_CHECK_NAMES)): own-check-%:
 	@grep -q '^PASS ' $(CHECKS_DIR)/$*.log || { echo "$*: no PASS line in $(CHECKS_DIR)/$*.log"; exit 1; }
 
 # Continuous integration
-CI_STEPS := ci-lock-design-bench ci-bench ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan
 CI_FLOW_WORK := build/ci/flow
 
 # Steps after the placement need its exported design, so they count as
@@ -210,8 +210,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 .PHONY: $(CI_STEPS)
-ci-lock-design-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+# The testbench's checks on the RTL, with coverage and mutants
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 
 ci-place: place synth
 	@cat $(SYNTH_DIR)/stats.json

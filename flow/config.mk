@@ -26,12 +26,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LAYOUT_SCRIPTS)/parasitics.tcl
 
-# Floorplan: the outline follows the synthesized area at 46% until RTL freeze,
-# when DIE_AREA and CORE_AREA are set here as numbers.
-ifeq ($(strip $(CORE_AREA)),)
-export DIE_AREA := $(shell python3 $(LAYOUT_SCRIPTS)/floorplan_size.py --make die $(SYNTH_NETLIST_FILES))
-export CORE_AREA := $(shell python3 $(LAYOUT_SCRIPTS)/floorplan_size.py --make core $(SYNTH_NETLIST_FILES))
-endif
+# Floorplan: the outline was fixed at RTL freeze from the synthesized area at
+# 46% utilization (flow/floorplan_size.py on the frozen RTL's netlist).
+export DIE_AREA = 0 0 292.950 199.800
+export CORE_AREA = 2.160 2.160 290.790 197.640
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(LAYOUT_SCRIPTS)/pins.tcl

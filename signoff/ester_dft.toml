@@ -1,6 +1,6 @@
 # Ester-DFT sign-off configuration
 
-include = "signoff/ester_dft.limits.toml"
+include = ["signoff/ester_dft.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 
 # The final layout; -D layout=PATH judges another, such as a placed DEF
