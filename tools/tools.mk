@@ -15,3 +15,7 @@ export SIMULATE := $(abspath tools/simulate.sh)
 SYNTHESIS_VERSION = $(shell $(SYNTHESIS) --version 2>&1 | tail -1)
 ROUTER_VERSION = $(shell $(ROUTER) -version 2>&1 | tail -1)
 EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version 2>&1 | tail -1)
+
+# Clock tree: bound the skew, which the router's tree builder otherwise spends
+# on timing, and cluster the sinks
+export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 40
