@@ -24,7 +24,8 @@ by their plusargs (``test=lengths`` and so on).
      - The SRAM clock pins are clocked about 60 ps before the request registers, so
        hold is met without delay cells and the read path gains 60 ps.
      - hold slack at FF in both modes after the clock tree and at sign-off, with the
-       count of hold buffers in the run record
+       count of hold buffers in the run record (first sign-off run: +6.4 ps in both
+       modes, 1,173 hold buffers)
    * - R2
      - At N = 12 with the Ruritanian map, address 1 has n1 = 3 and address 7 has n1 = 1,
        so (x1 - x7) W4 takes the wrong sign, and half of the first-pass butterflies of
@@ -108,7 +109,9 @@ by their plusargs (``test=lengths`` and so on).
      - moderate
      - Port registers are clocked from ungated branches within 30 ps of the mean
        arrival.
-     - sign-off's port budgets and clocks checks in ``func``
+     - sign-off's port budgets and clocks checks in ``func`` (first sign-off run:
+       port registers within 29.3 ps of the mean arrival) and
+       ``scripts/clock_tree.tcl``
    * - R13
      - A single symbol of value 1 at position 1, precoded by the 3GPP formula, came out
        at position 11 with a forward DFT, and every output but 0 and N/2 was reversed.

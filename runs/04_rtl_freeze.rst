@@ -1,0 +1,35 @@
+RTL freeze
+==========
+
+The RTL is frozen at the commit that keeps each reset out of the other clock's
+synchronizer in scan shift (``Keep each reset out of the other clock's
+synchronizer in scan shift``). From then on an RTL change needs a reason from a
+report, a review or a failing test.
+
+Synthesis of the frozen RTL (``make synth``):
+
+==========================  ===================================
+Figure                      Value
+==========================  ===================================
+Standard cells              74,724
+Registers                   13,821
+Standard-cell area          10,568.6 um2
+SLVT share                  18.3%
+Macro area                  12,640.3 um2 (LEF), 12,383.5 um2 (Liberty)
+==========================  ===================================
+
+The outline follows from 46% utilization, counting standard cells, scan flip-flops
+(1,007.6 um2 more), 15% for the clock tree and repair (1,736.4 um2) and the macros
+by their LEF, at an aspect ratio of about 1.5 with the wide side horizontal
+(``flow/floorplan_size.py``):
+
+==========  ============  ============  ============
+Outline     Width (um)    Height (um)   Area (um2)
+==========  ============  ============  ============
+Core        288.630       195.480       56,421.4
+Die         292.950       199.800       58,531.4
+==========  ============  ============  ============
+
+The core's aspect ratio is 1.48. The band between the SRAM rows is 111.5 um. The
+figures are fixed in ``flow/config.mk`` as DIE_AREA and CORE_AREA, and the
+coverage and mutant checks run in CI from here on.

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner in ``func``
+for setup and at the fast corner for hold. Layout figures come from the flow's own
+reports, sign-off figures from the sign-off command, which extracts afresh and times
+each mode and corner in a session of its own. Overflow counts global-route edges
+over the derated capacity. The record of each run is in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - First synthesis (01)
+     - synthesis, ideal clocks
+     - -132
+     - -21,155
+     - not timed
+     - n/a
+     - n/a
+     - 10,511 cells
+   * - First layout (02), placement
+     - detailed placement
+     - -16.5
+     - -569
+     - not timed
+     - n/a
+     - n/a
+     - 24,867 (44.2%)
+   * - First layout (02), final
+     - GDS
+     - -7.2
+     - -77
+     - > 0 (1,173 hold buffers)
+     - 56 edges, none short
+     - 0
+     - 25,262 (45%)
+   * - First sign-off (03)
+     - full sign-off
+     - +41.0
+     - 0
+     - +6.4
+     - n/a
+     - 0
+     - 12,391 cells
