@@ -28,7 +28,7 @@ PLACED_DEF := $(PLACED)/$(TOP).def
 PLACED_NETLIST := $(PLACED)/$(TOP).v
 VIEWS := $(FLOW_WORK)/views
 
-.PHONY: all synth place route final views equiv early bench signoff ci clean FORCE
+.PHONY: all synth place route final eco views equiv early bench signoff ci clean FORCE
 all: place
 
 # Rewrite a stamp only when its inputs' content or its settings change, so
@@ -101,6 +101,15 @@ place: $(PLACED)/passed
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
+# Timing ECO on the routed database, judged with sign-off's parasitics. It
+# writes 7_eco.odb only where a violation is left to repair.
+ECO_DIR := $(FLOW_WORK)/eco
+eco: $(RESULTS)/6_final.gds flow/eco.tcl
+	mkdir -p $(ECO_DIR)
+	ROUTED_DB=$(RESULTS)/6_final.odb SPEF_DIR=build/signoff/$(TOP)/parasitics ECO_DIR=$(ECO_DIR) \
+	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	grep -qE '^eco: (nothing to repair|wrote)' $(ECO_DIR)/eco.log
+
 # Hand-off views
 VIEW_CORNERS := SS TT FF
 views: $(RESULTS)/6_final.gds flow/write_views.tcl
@@ -109,6 +118,7 @@ views: $(RESULTS)/6_final.gds flow/write_views.tcl
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
 	cp $(SDC) $(VIEWS)/$(TOP).sdc
+	$(PYTHON) flow/pin_file.py $(RESULTS)/6_final.def --output $(VIEWS)/pins.csv
 	for corner in abstract $(VIEW_CORNERS); do \
 		echo "views: $$corner"; \
 		FINAL_DB=$(RESULTS)/6_final.odb FINAL_SPEF=$(VIEWS)/$(TOP).spef VIEWS_DIR=$(VIEWS) \
@@ -142,11 +152,17 @@ bench:
 # Sign-off from a clean checkout
 OWN_CHECKS = "$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt"
 
+# The own checks and the ECO run even where the sign-off command fails, so
+# that one run shows every miss. The IR results join the hand-off views.
 signoff: $(PLACED)/passed final views
-	signoff run signoff/$(TOP).toml
-	@failed=0; for check in $(OWN_CHECKS); do \
+	@status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	mkdir -p $(VIEWS)/ir && cp build/signoff/$(TOP)/ir/*.csv build/signoff/$(TOP)/ir/*.log $(VIEWS)/ir/ || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	failed=0; for check in $(OWN_CHECKS); do \
 		echo "== $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
-	done; test $$failed -eq 0
+	done; \
+	echo "signoff: command status $$status, $$failed own check groups failed"; \
+	test $$status -eq 0 && test $$failed -eq 0
 
 # Own sign-off scripts, for what the sign-off command does not measure
 # A check passes only when it exits with 0 and prints its PASS line, so a
