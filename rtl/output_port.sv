@@ -65,7 +65,7 @@ module output_port (
     else if (output_free && skid_valid)
       m_axis_tlast <= skid_last;
     else if (output_free)
-      m_axis_tlast <= sample_last;
+      m_axis_tlast <= sample_taken & sample_last;
   end
 
   // park a sample that arrives while the output register is held
