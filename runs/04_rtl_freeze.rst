@@ -33,3 +33,20 @@ Die         292.950       199.800       58,531.4
 The core's aspect ratio is 1.48. The band between the SRAM rows is 111.5 um. The
 figures are fixed in ``flow/config.mk`` as DIE_AREA and CORE_AREA, and the
 coverage and mutant checks run in CI from here on.
+
+Change after the freeze
+-----------------------
+
+The four-state check after reset (``scripts/four_state.py``) failed on the
+synthesized and the routed netlist of the first layout:
+
+.. code-block:: text
+
+   FAIL m_axis_tlast is x in cycle 1 after the synchronized release
+   FAIL four-state: 0 of 2 views with known control outputs after reset
+
+The output register loaded TLAST from the unreset FIFO output whenever it was free.
+It now loads TLAST only with a taken sample, which leaves every transfer as it was.
+The testbench passes all eight runs in both simulators after the change, and the
+check passes on the RTL. The synthesized and routed netlists of the next layout
+carry the change.
