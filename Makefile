@@ -28,7 +28,7 @@ PLACED_DEF := $(PLACED)/$(TOP).def
 PLACED_NETLIST := $(PLACED)/$(TOP).v
 VIEWS := $(FLOW_WORK)/views
 
-.PHONY: all synth place route final eco views equiv early bench signoff ci clean FORCE
+.PHONY: all synth place route final eco picture views equiv early bench signoff ci clean FORCE
 all: place
 
 # Rewrite a stamp only when its inputs' content or its settings change, so
@@ -109,6 +109,11 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 	ROUTED_DB=$(RESULTS)/6_final.odb SPEF_DIR=build/signoff/$(TOP)/parasitics ECO_DIR=$(ECO_DIR) \
 	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	grep -qE '^eco: (nothing to repair|wrote)' $(ECO_DIR)/eco.log
+
+# Layout picture for the README (doc/ester_dft.png is a copy of it)
+picture: $(RESULTS)/6_final.gds flow/picture.tcl
+	PICTURE_DEF=$(abspath $(RESULTS))/6_final.def PICTURE_PNG=$(abspath $(FLOW_WORK))/ester_dft.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl
 
 # Hand-off views
 VIEW_CORNERS := SS TT FF
