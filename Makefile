@@ -157,10 +157,11 @@ bench:
 # Sign-off from a clean checkout
 OWN_CHECKS = "$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt"
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # The own checks and the ECO run even where the sign-off command fails, so
 # that one run shows every miss. The IR results join the hand-off views.
 signoff: $(PLACED)/passed final views
-	@status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	@status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	mkdir -p $(VIEWS)/ir && cp build/signoff/$(TOP)/ir/*.csv build/signoff/$(TOP)/ir/*.log $(VIEWS)/ir/ || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	failed=0; for check in $(OWN_CHECKS); do \
