@@ -50,3 +50,11 @@ over the derated capacity. The record of each run is in this folder.
      - n/a
      - 0
      - 12,391 cells
+   * - Second sign-off (05)
+     - full sign-off, recorded
+     - +41.0
+     - 0
+     - +6.4
+     - n/a
+     - 0
+     - 12,391 cells
