@@ -6,7 +6,7 @@ RTL (see the first layout run), with the IR drop fed over the whole M9 straps:
 
 .. code-block:: text
 
-   signoff run signoff/ester_dft.toml -D layout=build/lead/flow/results/asap7/ester_dft/base/6_final -j 8
+   signoff run signoff/ester_dft.toml -D layout=build/first/results/asap7/ester_dft/base/6_final -j 8
 
 It ended ``SIGNOFF FAIL`` with 26 checks passed, ``structure`` and ``record``
 failed and ``mutants`` open. Excerpt of the verdicts:

@@ -43,9 +43,9 @@ The project's own checks on this layout (``make own-checks``) passed scan shift,
 SLVT share (12.4%), outline, the clock tree at FF and the farthest bank's read
 path (worst stage +221.5 ps). Two failed: the four-state check on ``m_axis_tlast``,
 fixed in the RTL after the freeze (see the RTL freeze record), and the SRAM clock
-lead at SS, where four SRAMs are 41.4 ps ahead of their request registers against
+offset at SS, where four SRAMs are 41.4 ps ahead of their request registers against
 60 ps within 15 ps. That miss stands in the pending list. Hold into every SRAM
-passes at sign-off, so the lead only costs read-path slack, of which the farthest
+passes at sign-off, so the short offset only costs read-path slack, of which the farthest
 bank keeps more than 300 ps.
 
 The power and IR figures rest on the SRAM's typical-only model with 4 mW per macro,

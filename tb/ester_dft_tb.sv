@@ -173,7 +173,7 @@ module ester_dft_tb;
   int apb_completions = 0;
 
   //--------------------------------------------------------------------------
-  // helpers
+  // utilities
 
   function automatic void note(string message);
     bench_log::note(message);
@@ -569,7 +569,7 @@ module ester_dft_tb;
   end
 
   //--------------------------------------------------------------------------
-  // sequencing helpers
+  // sequencing tasks
 
   task automatic clk_cycles(int count);
     repeat (count) @(posedge clk);
