@@ -1,10 +1,9 @@
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that keeps each reset out of the other clock's
-synchronizer in scan shift (``Keep each reset out of the other clock's
-synchronizer in scan shift``). From then on an RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit baf24f0, which keeps each reset out of the other
+clock's synchronizer in scan shift. From then on an RTL change needs a reason from
+a report, a review or a failing test.
 
 Synthesis of the frozen RTL (``make synth``):
 
