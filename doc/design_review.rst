@@ -110,7 +110,8 @@ by their plusargs (``test=lengths`` and so on).
      - Port registers are clocked from ungated branches within 30 ps of the mean
        arrival.
      - sign-off's port budgets and clocks checks in ``func`` (first sign-off run:
-       port registers within 29.3 ps of the mean arrival) and
+       29.3 ps; clean-checkout run: 44.6 ps, within sign-off's 45.2 ps but over the
+       30 ps of this fix) and
        ``scripts/clock_tree.tcl``
    * - R13
      - A single symbol of value 1 at position 1, precoded by the 3GPP formula, came out

@@ -58,3 +58,11 @@ over the derated capacity. The record of each run is in this folder.
      - n/a
      - 0
      - 12,391 cells
+   * - Clean-checkout sign-off (06)
+     - full sign-off and own checks, recorded
+     - +14.5
+     - 0
+     - +13.0
+     - n/a
+     - 0
+     - 12,303 cells

@@ -4,17 +4,17 @@ ester_dft,bench_lanes,4
 ester_dft,bench_load_end_ns,81158.9
 ester_dft,bench_load_start_ns,54000
 ester_dft,bench_symbol_cycles,5852
-ester_dft,cell_area_um2,12391.4
+ester_dft,cell_area_um2,12302.8
 ester_dft,core_area_um2,56421.4
 ester_dft,die_area_um2,58531.4
 ester_dft,excepted_endpoints,316
 ester_dft,exceptions,8
-ester_dft,hold_slack_ns,0.006391
+ester_dft,hold_slack_ns,0.012995
 ester_dft,max_delays_ns,0.9042
 ester_dft,period_ns,0.9042
-ester_dft,power_mw,155.936
-ester_dft,setup_slack_ns,0.041021
-ester_dft,synth_cells,74724
+ester_dft,power_mw,156.047
+ester_dft,setup_slack_ns,0.014511
+ester_dft,synth_cells,73301
 ester_dft,timed_endpoints,58102
 ester_dft,transform_3240_cycles_at_4_lanes,5923
-ester_dft,wire_length_um,793163
+ester_dft,wire_length_um,770189
