@@ -103,3 +103,35 @@ load_ff = 10.0
 figure = "transform_3240_cycles_at_4_lanes"
 value = "bench_cycles_3240 * bench_lanes / 4.0"
 max = 6000
+
+# Real-time budget: six carriers of 273 resource blocks at 30 kHz share one
+# instance, so each carrier-symbol gets a sixth of the 39,497 core cycles of
+# a symbol.
+[[goal]]
+figure = "bench_symbol_cycles"
+max = 6583
+
+# Bank latency, measured by the testbench over every bank and access:
+# read from the address register to the kernel input register, write from
+# the kernel output register to the clock edge at which the SRAM takes the
+# word, and the same for all sixteen banks.
+[[goal]]
+figure = "bench_read_latency"
+max = 4
+
+[[goal]]
+figure = "bench_read_latency_spread"
+max = 0
+
+[[goal]]
+figure = "bench_write_latency"
+max = 3
+
+[[goal]]
+figure = "bench_write_latency_spread"
+max = 0
+
+# Outline fixed at RTL freeze: die 292.950 x 199.800 um from 46% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 58532
