@@ -536,24 +536,30 @@ numbers, and the outline stays fixed from then on. The script works as follows:
    comes out slightly under 1.5.
 6. It adds a die margin of 2.16 um (eight rows) on every side.
 
-=========================  =======================  ============================
-Figure                     Current synthesis        Netlist of the latest layout
-=========================  =======================  ============================
-Standard cells             73,284                   68,306
-Cell area                  10,439.6 um2             9,688.6 um2
-Scan flip-flop growth      995.0 um2                901.2 um2
-Tree and repair            1,715.2 um2              1,588.5 um2
-Core                       286.848 x 195.480 um     282.258 x 191.160 um
-Die                        291.168 x 199.800 um     286.578 x 195.480 um
-Band between macro rows    111.48 um                107.16 um
-=========================  =======================  ============================
+The outline was fixed at RTL freeze from the synthesis of the frozen RTL:
 
-The current synthesis is ``build/synth/ester_dft.v`` (counts in
-``build/synth/stats.json``). The latest layout run (``build/layout/real``) placed the
-netlist of the right-hand column, but it was started outside make and took its
-outline from another netlist. Its core is therefore 280.692 x 191.160 um (die
-285.012 x 195.480 um, aspect 1.468), and its routed utilization is 45.2%. Under make
-the outline and the placed netlist always come from the same file.
+=========================  ============================
+Figure                     Synthesis at RTL freeze
+=========================  ============================
+Standard cells             74,724
+Cell area                  10,568.6 um2
+Scan flip-flop growth      1,007.6 um2
+Tree and repair            1,736.4 um2
+Core                       288.630 x 195.480 um
+Die                        292.950 x 199.800 um (58,531.4 um2)
+Band between macro rows    111.5 um
+=========================  ============================
+
+Size
+~~~~
+
+The requirements estimate about 50,000 standard cells. The block synthesizes to about
+73,000 to 75,000 at LANES = 4, because the lane pairs (about 18,800 cells each
+against a budget of 16,000) and the sequencer (about 13,400 against 4,500, half of it
+the slot store that keeps bank stalls low) came out larger. LANES must be even, so
+4 is the smallest count that the requirements admit, and it meets the real-time
+budget with 5,852 of 6,583 cycles per carrier-symbol. Nothing is padded or cut to
+approach the estimate. The specification's limit of 100,000 cells holds.
 
 Macro rows
 ~~~~~~~~~~

@@ -5,7 +5,9 @@ Each row is a run that decided something. Slack is at the slow corner in ``func`
 for setup and at the fast corner for hold. Layout figures come from the flow's own
 reports, sign-off figures from the sign-off command, which extracts afresh and times
 each mode and corner in a session of its own. Overflow counts global-route edges
-over the derated capacity. The record of each run is in this folder.
+over the derated capacity. Cell area counts standard cells only. The layout rows
+give the utilization of the core with the macros in parentheses. The record of each
+run is in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +19,7 @@ over the derated capacity. The record of each run is in this folder.
      - Hold (ps)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell area (um2)
    * - First synthesis (01)
      - synthesis, ideal clocks
      - -132
@@ -25,7 +27,7 @@ over the derated capacity. The record of each run is in this folder.
      - not timed
      - n/a
      - n/a
-     - 10,511 cells
+     - 10,511
    * - First layout (02), placement
      - detailed placement
      - -16.5
@@ -33,7 +35,7 @@ over the derated capacity. The record of each run is in this folder.
      - not timed
      - n/a
      - n/a
-     - 24,867 (44.2%)
+     - 12,227 (44.2% with macros)
    * - First layout (02), final
      - GDS
      - -7.2
@@ -41,7 +43,7 @@ over the derated capacity. The record of each run is in this folder.
      - > 0 (1,173 hold buffers)
      - 56 edges, none short
      - 0
-     - 25,262 (45%)
+     - 12,622 (45% with macros)
    * - First sign-off (03)
      - full sign-off
      - +41.0
@@ -49,7 +51,7 @@ over the derated capacity. The record of each run is in this folder.
      - +6.4
      - n/a
      - 0
-     - 12,391 cells
+     - 12,391
    * - Second sign-off (05)
      - full sign-off, recorded
      - +41.0
@@ -57,7 +59,7 @@ over the derated capacity. The record of each run is in this folder.
      - +6.4
      - n/a
      - 0
-     - 12,391 cells
+     - 12,391
    * - Clean-checkout sign-off (06)
      - full sign-off and own checks, recorded
      - +14.5
@@ -65,4 +67,4 @@ over the derated capacity. The record of each run is in this folder.
      - +13.0
      - n/a
      - 0
-     - 12,303 cells
+     - 12,303
