@@ -8,39 +8,56 @@ specification.
 Ports
 -----
 
-====================  ====  =====  =====  ==================================================
-Port                  Dir   Width  Edge   Function
-====================  ====  =====  =====  ==================================================
-``clk``               in    1      south  core clock, 1.10592 GHz
-``rst_n``             in    1      south  core reset, active low, asynchronous
-``pclk``              in    1      south  APB clock, 100 MHz
-``presetn``           in    1      south  APB reset, active low, asynchronous
-``s_axis_tdata``      in    32     west   input sample, I in bits 15:0, Q in bits 31:16
-``s_axis_tuser``      in    4      west   user tag
-``s_axis_tlast``      in    1      west   last sample of a user
-``s_axis_tvalid``     in    1      west   input valid
-``s_axis_tready``     out   1      west   input ready, straight from a register
-``m_axis_tdata``      out   32     east   output sample, I in bits 15:0, Q in bits 31:16
-``m_axis_tuser``      out   9      east   block exponent in bits 4:0, user tag in bits 8:5
-``m_axis_tlast``      out   1      east   last sample of a user
-``m_axis_tvalid``     out   1      east   output valid
-``m_axis_tready``     in    1      east   output ready
-``apb_psel``          in    1      north  APB select
-``apb_penable``       in    1      north  APB enable
-``apb_pwrite``        in    1      north  APB write
-``apb_paddr``         in    12     north  APB byte address
-``apb_pwdata``        in    32     north  APB write data
-``apb_prdata``        out   32     north  APB read data
-``apb_pready``        out   1      north  APB ready
-``apb_pslverr``       out   1      north  APB error
-``scan_en``           in    1      south  scan shift enable, 0 in functional mode
-``scan_mode``         in    1      south  test mode, 0 in functional mode
-``scan_in``           in    16     south  scan chain inputs
-``scan_out``          out   16     south  scan chain outputs
-====================  ====  =====  =====  ==================================================
+=======================  ====  =====  =====  ==================================================
+Port                     Dir   Width  Edge   Function
+=======================  ====  =====  =====  ==================================================
+``clk``                  in    1      south  core clock, 1.10592 GHz
+``rst_n``                in    1      south  core reset, active low, asynchronous
+``pclk``                 in    1      south  APB clock, 100 MHz
+``presetn``              in    1      south  APB reset, active low, asynchronous
+``s_axis_tdata``         in    32     west   input sample, I in bits 15:0, Q in bits 31:16
+``s_axis_tuser``         in    4      west   user tag
+``s_axis_tlast``         in    1      west   last sample of a user
+``s_axis_tvalid``        in    1      west   input valid
+``s_axis_tready``        out   1      west   input ready, straight from a register
+``m_axis_tdata``         out   32     east   output sample, I in bits 15:0, Q in bits 31:16
+``m_axis_tuser``         out   9      east   block exponent in bits 4:0, user tag in bits 8:5
+``m_axis_tlast``         out   1      east   last sample of a user
+``m_axis_tvalid``        out   1      east   output valid
+``m_axis_tready``        in    1      east   output ready
+``apb_psel``             in    1      north  APB select
+``apb_penable``          in    1      north  APB enable
+``apb_pwrite``           in    1      north  APB write
+``apb_paddr``            in    12     north  APB byte address
+``apb_pwdata``           in    32     north  APB write data
+``apb_prdata``           out   32     north  APB read data
+``apb_pready``           out   1      north  APB ready
+``apb_pslverr``          out   1      north  APB error
+``trace_read_issue``     out   2      none   bit p: a read of pair p left its address register
+``trace_read_bank``      out   8      none   bits 4p+3:4p: bank of that read, else 0
+``trace_read_return``    out   2      none   bit p: the kernel input register of pair p held a
+                                             read word
+``trace_write_issue``    out   2      none   bit p: the kernel output register of pair p held a
+                                             word for a bank
+``trace_write_bank``     out   8      none   bits 4p+3:4p: bank of that write, else 0
+``trace_bank_write``     out   16     none   bit b: the SRAM of bank Db had chip enable and
+                                             write enable at its pins
+``scan_en``              in    1      south  scan shift enable, 0 in functional mode
+``scan_mode``            in    1      south  test mode, 0 in functional mode
+``scan_in``              in    16     south  scan chain inputs
+``scan_out``             out   16     south  scan chain outputs
+=======================  ====  =====  =====  ==================================================
 
 Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk`` with
 TVALID and TREADY both high. All outputs come straight from registers.
+
+The ``trace_*`` ports let a testbench measure the bank latency at the ports. Each bit
+is 1 in the cycle after the cycle in which its event took place, through one register
+stage for every bit, and all of them are 0 during a core reset. A bank number is the
+data bank's index (0 for D0 to 15 for D15), with the set in bit 3 and the bank within
+the set in bits 2:0. ``trace_bank_write`` also shows the fill writes, on the banks of
+the idle set. The specification gives the latency in these terms, in section
+Pipelines. The trace ports have no edge in the floorplan yet.
 
 Registers
 ---------

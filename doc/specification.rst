@@ -279,7 +279,21 @@ Twiddle (4 cycles)     exponent in the address register stage, twiddle request
                        register, SRAM, twiddle read register, kernel input register
 =====================  ==============================================================
 
-The latency is the same for all sixteen banks by construction. A lane emits output t
+The latency is the same for all sixteen banks by construction. The read latency is
+counted from the cycle in which a read leaves the address register to the cycle in
+which the kernel input register holds its word. The write latency is counted from the
+edge that loads a word into the kernel output register to the edge at which the bank's
+SRAM takes it, which is the edge that ends a cycle with chip enable and write enable
+at the SRAM's pins.
+
+The bank trace ports (see the Ester-DFT interface, section Ports) show each event one cycle
+late, all through the same register stage. Counted in cycles of the trace, the read
+latency is the return cycle less the issue cycle. A take is shown in the cycle that
+starts at the edge where the SRAM takes the word, so the write latency is the take
+cycle less the issue cycle, plus one. Every read must give 4 and every write 3, on
+every bank.
+
+A lane emits output t
 of a butterfly a fixed number of cycles after its last input, in the order
 t = 0 .. r-1, to the word of input t. A butterfly's last input must come at least
 r_prev cycles after the previous butterfly's last input, so the sequencer waits

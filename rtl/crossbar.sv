@@ -12,6 +12,7 @@ module crossbar
   input  logic [PAIRS-1:0][WORD_BITS-1:0]       read_word,
   input  kernel_token_t [PAIRS-1:0]             read_token,
   output logic                                  read_stall,
+  output logic [PAIRS-1:0]                      read_leave,
 
   // lane read registers
   output logic [PAIRS-1:0]                      lane_read_valid,
@@ -57,7 +58,6 @@ module crossbar
   logic [2:0]                        drain_bank;
   logic [PAIRS-1:0]                  read_meets_write;
   logic                              reads_meet;
-  logic [PAIRS-1:0]                  read_leave;
   logic                              drain_leave;
 
   // read return pipelines

@@ -29,6 +29,13 @@ module ester_dft
   output logic        apb_pready,
   output logic        apb_pslverr,
 
+  output logic [1:0]  trace_read_issue,
+  output logic [7:0]  trace_read_bank,
+  output logic [1:0]  trace_read_return,
+  output logic [1:0]  trace_write_issue,
+  output logic [7:0]  trace_write_bank,
+  output logic [15:0] trace_bank_write,
+
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic [15:0] scan_in,
@@ -325,6 +332,7 @@ module ester_dft
   logic [PAIRS-1:0][WORD_BITS-1:0] read_word;
   kernel_token_t [PAIRS-1:0]       read_token;
   logic                            read_stall;
+  logic [PAIRS-1:0]                read_leave;
   logic [PAIRS-1:0]                twiddle_valid;
   logic [PAIRS-1:0][1:0]           twiddle_table;
   logic [PAIRS-1:0][9:0]           twiddle_exponent;
@@ -365,6 +373,7 @@ module ester_dft
   logic [DATA_BANKS-1:0][ROW_BITS-1:0] bank_row;
   logic [DATA_BANKS-1:0][63:0]         bank_write_data;
   logic [DATA_BANKS-1:0][63:0]         bank_read_data;
+  logic [DATA_BANKS-1:0]               bank_word_taken;
   logic [PAIRS-1:0]                    lane_read_valid;
   logic [PAIRS-1:0][63:0]              lane_read_word;
   kernel_token_t [PAIRS-1:0]           lane_read_token;
@@ -377,6 +386,7 @@ module ester_dft
     .read_word        (read_word),
     .read_token       (read_token),
     .read_stall       (read_stall),
+    .read_leave       (read_leave),
     .lane_read_valid  (lane_read_valid),
     .lane_read_word   (lane_read_word),
     .lane_read_token  (lane_read_token),
@@ -407,7 +417,8 @@ module ester_dft
     .write      (bank_write[0]),
     .row        (bank_row[0]),
     .write_data (bank_write_data[0]),
-    .read_data  (bank_read_data[0])
+    .read_data  (bank_read_data[0]),
+    .word_taken (bank_word_taken[0])
   );
 
   sram_bank u_data_bank_1 (
@@ -417,7 +428,8 @@ module ester_dft
     .write      (bank_write[1]),
     .row        (bank_row[1]),
     .write_data (bank_write_data[1]),
-    .read_data  (bank_read_data[1])
+    .read_data  (bank_read_data[1]),
+    .word_taken (bank_word_taken[1])
   );
 
   sram_bank u_data_bank_2 (
@@ -427,7 +439,8 @@ module ester_dft
     .write      (bank_write[2]),
     .row        (bank_row[2]),
     .write_data (bank_write_data[2]),
-    .read_data  (bank_read_data[2])
+    .read_data  (bank_read_data[2]),
+    .word_taken (bank_word_taken[2])
   );
 
   sram_bank u_data_bank_3 (
@@ -437,7 +450,8 @@ module ester_dft
     .write      (bank_write[3]),
     .row        (bank_row[3]),
     .write_data (bank_write_data[3]),
-    .read_data  (bank_read_data[3])
+    .read_data  (bank_read_data[3]),
+    .word_taken (bank_word_taken[3])
   );
 
   sram_bank u_data_bank_4 (
@@ -447,7 +461,8 @@ module ester_dft
     .write      (bank_write[4]),
     .row        (bank_row[4]),
     .write_data (bank_write_data[4]),
-    .read_data  (bank_read_data[4])
+    .read_data  (bank_read_data[4]),
+    .word_taken (bank_word_taken[4])
   );
 
   sram_bank u_data_bank_5 (
@@ -457,7 +472,8 @@ module ester_dft
     .write      (bank_write[5]),
     .row        (bank_row[5]),
     .write_data (bank_write_data[5]),
-    .read_data  (bank_read_data[5])
+    .read_data  (bank_read_data[5]),
+    .word_taken (bank_word_taken[5])
   );
 
   sram_bank u_data_bank_6 (
@@ -467,7 +483,8 @@ module ester_dft
     .write      (bank_write[6]),
     .row        (bank_row[6]),
     .write_data (bank_write_data[6]),
-    .read_data  (bank_read_data[6])
+    .read_data  (bank_read_data[6]),
+    .word_taken (bank_word_taken[6])
   );
 
   sram_bank u_data_bank_7 (
@@ -477,7 +494,8 @@ module ester_dft
     .write      (bank_write[7]),
     .row        (bank_row[7]),
     .write_data (bank_write_data[7]),
-    .read_data  (bank_read_data[7])
+    .read_data  (bank_read_data[7]),
+    .word_taken (bank_word_taken[7])
   );
 
   sram_bank u_data_bank_8 (
@@ -487,7 +505,8 @@ module ester_dft
     .write      (bank_write[8]),
     .row        (bank_row[8]),
     .write_data (bank_write_data[8]),
-    .read_data  (bank_read_data[8])
+    .read_data  (bank_read_data[8]),
+    .word_taken (bank_word_taken[8])
   );
 
   sram_bank u_data_bank_9 (
@@ -497,7 +516,8 @@ module ester_dft
     .write      (bank_write[9]),
     .row        (bank_row[9]),
     .write_data (bank_write_data[9]),
-    .read_data  (bank_read_data[9])
+    .read_data  (bank_read_data[9]),
+    .word_taken (bank_word_taken[9])
   );
 
   sram_bank u_data_bank_10 (
@@ -507,7 +527,8 @@ module ester_dft
     .write      (bank_write[10]),
     .row        (bank_row[10]),
     .write_data (bank_write_data[10]),
-    .read_data  (bank_read_data[10])
+    .read_data  (bank_read_data[10]),
+    .word_taken (bank_word_taken[10])
   );
 
   sram_bank u_data_bank_11 (
@@ -517,7 +538,8 @@ module ester_dft
     .write      (bank_write[11]),
     .row        (bank_row[11]),
     .write_data (bank_write_data[11]),
-    .read_data  (bank_read_data[11])
+    .read_data  (bank_read_data[11]),
+    .word_taken (bank_word_taken[11])
   );
 
   sram_bank u_data_bank_12 (
@@ -527,7 +549,8 @@ module ester_dft
     .write      (bank_write[12]),
     .row        (bank_row[12]),
     .write_data (bank_write_data[12]),
-    .read_data  (bank_read_data[12])
+    .read_data  (bank_read_data[12]),
+    .word_taken (bank_word_taken[12])
   );
 
   sram_bank u_data_bank_13 (
@@ -537,7 +560,8 @@ module ester_dft
     .write      (bank_write[13]),
     .row        (bank_row[13]),
     .write_data (bank_write_data[13]),
-    .read_data  (bank_read_data[13])
+    .read_data  (bank_read_data[13]),
+    .word_taken (bank_word_taken[13])
   );
 
   sram_bank u_data_bank_14 (
@@ -547,7 +571,8 @@ module ester_dft
     .write      (bank_write[14]),
     .row        (bank_row[14]),
     .write_data (bank_write_data[14]),
-    .read_data  (bank_read_data[14])
+    .read_data  (bank_read_data[14]),
+    .word_taken (bank_word_taken[14])
   );
 
   sram_bank u_data_bank_15 (
@@ -557,11 +582,13 @@ module ester_dft
     .write      (bank_write[15]),
     .row        (bank_row[15]),
     .write_data (bank_write_data[15]),
-    .read_data  (bank_read_data[15])
+    .read_data  (bank_read_data[15]),
+    .word_taken (bank_word_taken[15])
   );
 
   // lane pairs, each on its own gated clock
   logic [PAIRS-1:0] pair_clock;
+  logic [PAIRS-1:0] pair_input_valid;
   twiddle_t [PAIRS-1:0] twiddle;
 
   clock_gate u_pair_clock_gate_0 (
@@ -579,27 +606,29 @@ module ester_dft
   );
 
   lane_pair u_lane_pair_0 (
-    .clk        (pair_clock[0]),
-    .rst        (core_reset),
-    .in_valid   (lane_read_valid[0]),
-    .in_word    (lane_read_word[0]),
-    .in_token   (lane_read_token[0]),
-    .in_twiddle (twiddle[0]),
-    .out_valid  (write_valid[0]),
-    .out_word   (write_word[0]),
-    .out_token  (write_token[0])
+    .clk         (pair_clock[0]),
+    .rst         (core_reset),
+    .in_valid    (lane_read_valid[0]),
+    .in_word     (lane_read_word[0]),
+    .in_token    (lane_read_token[0]),
+    .in_twiddle  (twiddle[0]),
+    .out_valid   (write_valid[0]),
+    .out_word    (write_word[0]),
+    .out_token   (write_token[0]),
+    .input_valid (pair_input_valid[0])
   );
 
   lane_pair u_lane_pair_1 (
-    .clk        (pair_clock[1]),
-    .rst        (core_reset),
-    .in_valid   (lane_read_valid[1]),
-    .in_word    (lane_read_word[1]),
-    .in_token   (lane_read_token[1]),
-    .in_twiddle (twiddle[1]),
-    .out_valid  (write_valid[1]),
-    .out_word   (write_word[1]),
-    .out_token  (write_token[1])
+    .clk         (pair_clock[1]),
+    .rst         (core_reset),
+    .in_valid    (lane_read_valid[1]),
+    .in_word     (lane_read_word[1]),
+    .in_token    (lane_read_token[1]),
+    .in_twiddle  (twiddle[1]),
+    .out_valid   (write_valid[1]),
+    .out_word    (write_word[1]),
+    .out_token   (write_token[1]),
+    .input_valid (pair_input_valid[1])
   );
 
   // twiddle unit and its banks
@@ -642,7 +671,8 @@ module ester_dft
     .write      (twiddle_bank_write[0]),
     .row        (twiddle_bank_row[0]),
     .write_data (twiddle_bank_write_data[0]),
-    .read_data  (twiddle_bank_read_data[0])
+    .read_data  (twiddle_bank_read_data[0]),
+    .word_taken ()
   );
 
   sram_bank u_twiddle_bank_1 (
@@ -652,7 +682,30 @@ module ester_dft
     .write      (twiddle_bank_write[1]),
     .row        (twiddle_bank_row[1]),
     .write_data (twiddle_bank_write_data[1]),
-    .read_data  (twiddle_bank_read_data[1])
+    .read_data  (twiddle_bank_read_data[1]),
+    .word_taken ()
   );
+
+  // bank trace registers, one cycle behind their events
+  // A bank field is 0 in the cycles without its event, so that the outputs stay known.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      trace_read_issue <= '0;
+      trace_read_bank <= '0;
+      trace_read_return <= '0;
+      trace_write_issue <= '0;
+      trace_write_bank <= '0;
+      trace_bank_write <= '0;
+    end else begin
+      trace_read_issue <= read_leave;
+      trace_read_return <= pair_input_valid;
+      trace_write_issue <= write_valid;
+      trace_bank_write <= bank_word_taken;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        trace_read_bank[4*pair +: 4] <= read_leave[pair] ? {kernel_set, bank_of(read_word[pair])} : 4'd0;
+        trace_write_bank[4*pair +: 4] <= write_valid[pair] ? {kernel_set, bank_of(write_token[pair].word)} : 4'd0;
+      end
+    end
+  end
 
 endmodule

@@ -122,6 +122,7 @@ module kernel_slot_buffer
   logic [2:0]                      plan_entry;
   logic                            choose_valid;
   logic [2:0]                      choose_position;
+  logic [2:0]                      choose_entry;
 
   // predicted pair write register banks, index 0 being this cycle
   logic [SCHEDULE-1:0][PAIRS-1:0]       schedule_valid;
@@ -143,6 +144,62 @@ module kernel_slot_buffer
   logic [1:0]                      issue_scale;
   logic [9:0]                      joint_exponent;
   logic [PAIRS-1:0]                leave_last;
+
+  // entry reads
+  slot_info_t [WINDOW-1:0]                    window_info;
+  logic [WINDOW-1:0]                          window_rated;
+  logic [WINDOW-1:0][3:0]                     window_cost;
+  slot_info_t                                 plan_info;
+  logic [PAIRS-1:0][DEPTH-1:0][WORD_BITS-1:0] plan_words;
+  logic [PAIRS-1:0][DEPTH-1:0][WORD_BITS-1:0] current_words;
+  logic [PAIRS-1:0][DEPTH-1:0][9:0]           current_twiddles;
+  logic [PAIRS-1:0][WORD_BITS-1:0]            current_word;
+  logic [PAIRS-1:0][9:0]                      current_twiddle;
+
+  // entry and element indices in range
+  // The checks wait for a known reset, which is unknown at power-up in a
+  // four-state simulation.
+  for (genvar position = 0; position < ENTRIES; position++) begin : g_queue_range
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) queue[position] < 3'(ENTRIES))
+      else $error("queue position %0d names entry %0d", position, queue[position]);
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   plan_entry < 3'(ENTRIES) && current_entry < 3'(ENTRIES))
+    else $error("planned entry %0d or current entry %0d out of range", plan_entry, current_entry);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) current_step < 3'(DEPTH))
+    else $error("current element %0d out of range", current_step);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   !building || (build_entry < 3'(ENTRIES) && build_step < 3'(DEPTH)))
+    else $error("built entry %0d or element %0d out of range", build_entry, build_step);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !build_done || queue_count < 3'(ENTRIES))
+    else $error("built entry joins a full queue");
+
+  // An index past the last entry or element reads the last one, so that no
+  // read can leave its array, even in a cycle whose index is not used.
+  for (genvar position = 0; position < WINDOW; position++) begin : g_window
+    logic [2:0] entry;
+
+    assign entry = queue[position];
+    assign window_info[position] = entry[2] ? entry_info[ENTRIES-1] : entry_info[entry[1:0]];
+    assign window_rated[position] = entry[2] ? entry_rated[ENTRIES-1] : entry_rated[entry[1:0]];
+    assign window_cost[position] = entry[2] ? entry_cost[ENTRIES-1] : entry_cost[entry[1:0]];
+  end
+
+  assign plan_info = plan_entry[2] ? entry_info[ENTRIES-1] : entry_info[plan_entry[1:0]];
+  assign plan_words = plan_entry[2] ? entry_word[ENTRIES-1] : entry_word[plan_entry[1:0]];
+  assign current_words = current_entry[2] ? entry_word[ENTRIES-1] : entry_word[current_entry[1:0]];
+  assign current_twiddles = current_entry[2] ? entry_twiddle[ENTRIES-1] : entry_twiddle[current_entry[1:0]];
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_current
+    assign current_word[pair] = current_step[2] ? current_words[pair][DEPTH-1]
+                                                : current_words[pair][current_step[1:0]];
+    assign current_twiddle[pair] = current_step[2] ? current_twiddles[pair][DEPTH-1]
+                                                   : current_twiddles[pair][current_step[1:0]];
+  end
 
   // radix code to last element index
   always_comb begin
@@ -299,18 +356,23 @@ module kernel_slot_buffer
   always_comb begin
     for (int position = 0; position < WINDOW; position++) begin
       candidate_ok[position] = (3'(position) < queue_count)
-                             & (entry_info[queue[position]].pass_tag == entry_info[queue[0]].pass_tag)
-                             & ((position == 0) | ~(|entry_info[queue[position]].final_flag));
-      candidate_cost[position] = entry_rated[queue[position]] ? entry_cost[queue[position]] : 4'd15;
+                             & (window_info[position].pass_tag == window_info[0].pass_tag)
+                             & ((position == 0) | ~(|window_info[position].final_flag));
+      candidate_cost[position] = window_rated[position] ? window_cost[position] : 4'd15;
     end
   end
 
   always_comb begin
+    logic [3:0] chosen_cost;
     choose_valid = candidate_ok[0];
     choose_position = '0;
+    choose_entry = queue[0];
+    chosen_cost = candidate_cost[0];
     for (int position = 1; position < WINDOW; position++) begin
-      if (candidate_ok[position] && candidate_cost[position] < candidate_cost[choose_position]) begin
+      if (candidate_ok[position] && candidate_cost[position] < chosen_cost) begin
         choose_position = 3'(position);
+        choose_entry = queue[position];
+        chosen_cost = candidate_cost[position];
       end
     end
   end
@@ -318,26 +380,27 @@ module kernel_slot_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       plan_valid <= 1'b0;
+      plan_entry <= '0;
     end else begin
       plan_valid <= choose_valid;
+      plan_entry <= choose_entry;
     end
     plan_position <= choose_position;
-    plan_entry <= queue[choose_position];
   end
 
   // current element: the active slot's, or the first one of the planned slot
   assign current_entry = active ? issue_entry : plan_entry;
   assign current_step = active ? issue_step : 3'd0;
   assign current_second = active & issue_second;
-  assign current_info = active ? issue_info : entry_info[plan_entry];
+  assign current_info = active ? issue_info : plan_info;
   assign half_end = current_step == current_info.last;
   assign slot_end = half_end & (~current_info.split | current_second);
 
   // A butterfly's last element must follow the previous one's by at least
   // the previous radix, so that the lane outputs never overlap.
-  assign guard_ok = ({1'b0, bubbles} + {1'b0, entry_info[plan_entry].last}) >= {1'b0, previous_last};
+  assign guard_ok = ({1'b0, bubbles} + {1'b0, plan_info.last}) >= {1'b0, previous_last};
 
-  assign new_pass = entry_info[plan_entry].pass_tag != issue_tag;
+  assign new_pass = plan_info.pass_tag != issue_tag;
   assign start_ok = plan_valid & guard_ok & (~new_pass | release_valid);
   assign start = ~read_stall & ~active & start_ok;
   assign issue = ~read_stall & (active | start_ok);
@@ -365,6 +428,7 @@ module kernel_slot_buffer
       issue_second <= 1'b0;
       bubbles <= 3'd7;
       previous_last <= '0;
+      queue <= '0;
     end else begin
       logic [2:0]               count;
       logic [ENTRIES-1:0][2:0]  order;
@@ -397,8 +461,8 @@ module kernel_slot_buffer
       if (issue) begin
         if (start) begin
           issue_entry <= plan_entry;
-          issue_info <= entry_info[plan_entry];
-          issue_tag <= entry_info[plan_entry].pass_tag;
+          issue_info <= plan_info;
+          issue_tag <= plan_info.pass_tag;
         end
         if (slot_end) begin
           active <= 1'b0;
@@ -436,7 +500,7 @@ module kernel_slot_buffer
     if (start) begin
       for (int pair = 0; pair < PAIRS; pair++) begin
         for (int t = 0; t < DEPTH; t++) begin
-          flight_bank[pair][t] <= bank_of(entry_word[plan_entry][pair][t]);
+          flight_bank[pair][t] <= bank_of(plan_words[pair][t]);
         end
       end
     end
@@ -479,8 +543,7 @@ module kernel_slot_buffer
   endfunction
 
   // address register
-  assign joint_exponent = pair_on[0] ? entry_twiddle[current_entry][0][current_step]
-                                      : entry_twiddle[current_entry][1][current_step];
+  assign joint_exponent = pair_on[0] ? current_twiddle[0] : current_twiddle[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -501,7 +564,7 @@ module kernel_slot_buffer
   always_ff @(posedge clk) begin
     if (issue) begin
       for (int pair = 0; pair < PAIRS; pair++) begin
-        read_word[pair] <= entry_word[current_entry][pair][current_step];
+        read_word[pair] <= current_word[pair];
         read_token[pair].first <= current_step == '0;
         read_token[pair].last <= half_end;
         read_token[pair].radix <= current_info.radix;
@@ -509,13 +572,13 @@ module kernel_slot_buffer
         read_token[pair].scale <= issue_scale;
         read_token[pair].user <= current_info.user;
         read_token[pair].pass_end <= half_end & current_info.final_flag[pair];
-        read_token[pair].word <= entry_word[current_entry][pair][current_step];
+        read_token[pair].word <= current_word[pair];
         twiddle_table[pair] <= current_info.table_code;
         // Both pairs ask for the same W_729 entry, so that one lookup serves them.
         if (current_info.table_code == TABLE_729) begin
           twiddle_exponent[pair] <= joint_exponent;
         end else begin
-          twiddle_exponent[pair] <= entry_twiddle[current_entry][pair][current_step];
+          twiddle_exponent[pair] <= current_twiddle[pair];
         end
       end
     end

@@ -15,11 +15,13 @@ module lane_pair
   // kernel output register
   output logic          out_valid,
   output logic [63:0]   out_word,
-  output kernel_token_t out_token
+  output kernel_token_t out_token,
+
+  // kernel input register holds an element
+  output logic          input_valid
 );
 
   // kernel input register
-  logic          input_valid;
   logic [63:0]   input_word;
   kernel_token_t input_token;
   twiddle_t      input_twiddle;

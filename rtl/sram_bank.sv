@@ -7,7 +7,8 @@ module sram_bank (
   input  logic        write,
   input  logic [7:0]  row,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  output logic        word_taken
 );
 
   logic        request_enable;
@@ -30,6 +31,9 @@ module sram_bank (
     request_row <= row;
     request_data <= write_data;
   end
+
+  // the macro takes the word at the edge that ends this cycle
+  assign word_taken = request_enable & request_write;
 
   fakeram_256x64 u_sram (
     .rd_out  (read_data),
