@@ -45,8 +45,8 @@ PYTHON
 
 # Fill a job template and run it; only exit 0 is a pass
 prove() {
-    local folder=$1 template=$2 golden_x=${3:-free}
-    sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${quoted%, }|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$threads|" \
+    local folder=$1 template=$2
+    sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${quoted%, }|" -e "s|@THREADS@|$threads|" \
         "$template" > "$folder/job.yaml"
     (cd "$folder" && eqcheck --config job.yaml > run.log 2>&1)
     local status=$?
@@ -64,16 +64,20 @@ gatesyn ref --top $top "${lib_words[@]}" --remove-port scan_out --threads "$thre
 cp -r "$hints" "$work/rtl/in/hints"
 strip_scan "$synthesized" "$work/rtl/in/synthesized.v" || exit 1
 
-# Let an unknown of the RTL take any value where the findings name one
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/rtl/in/reference.found"; then
-    golden_x=dont_care
-    echo "equivalence: the RTL holds unknown values, which may take any value:"
+# Refuse reads past the end of an array, and show the other unknowns, which
+# the proof keeps exact
+if grep -qE '^x Index ' "$work/rtl/in/reference.found"; then
+    grep 'SV-276' "$work/rtl/reference.log" | head -20
+    echo "equivalence: FAIL, the RTL reads past the end of an array"
+    exit 1
+fi
+if grep -qE '^(x|undriven|full_case|parallel_case|z) ' "$work/rtl/in/reference.found"; then
+    echo "equivalence: unknown values in the RTL, which the netlist must match whatever they hold:"
     grep -E '^(x|undriven|full_case|parallel_case|z) ' "$work/rtl/in/reference.found" | head -20
 fi
 
 echo "equivalence: proving $synthesized against the RTL"
-if ! prove "$work/rtl" tools/equivalence_rtl.yaml $golden_x; then
+if ! prove "$work/rtl" tools/equivalence_rtl.yaml; then
     echo "equivalence: FAIL, see $work/rtl/equivalence.log"
     exit 1
 fi
