@@ -293,9 +293,8 @@ starts at the edge where the SRAM takes the word, so the write latency is the ta
 cycle less the issue cycle, plus one. Every read must give 4 and every write 3, on
 every bank.
 
-A lane emits output t
-of a butterfly a fixed number of cycles after its last input, in the order
-t = 0 .. r-1, to the word of input t. A butterfly's last input must come at least
+A lane emits output t of a butterfly a fixed number of cycles after its last input,
+in the order t = 0 .. r-1, to the word of input t. A butterfly's last input must come at least
 r_prev cycles after the previous butterfly's last input, so the sequencer waits
 r_prev - r cycles when the radix falls between passes. Two butterflies therefore
 never need the same lane output cycle.
