@@ -1,90 +1,281 @@
 Integration notes
 =================
 
-These notes are for the owner of the accelerator's top level, which carries four
-instances of ``ester_dft``. They list the views that the block is handed off with and
-what the top must provide around it.
+``ester_dft`` is a flat ASAP7 block of 292.950 x 199.800 um, clocked at 1.10592 GHz on
+``clk`` with an APB port on ``pclk``. The accelerator's top level carries four
+instances of it. These notes tell you how to place, clock, power, reset and test
+each instance, and which views to take.
+
+Figures marked as from the sign-off run of commit 40a67f9 come from ``make signoff``
+on a clean checkout of that commit. The release run will renew them.
 
 Views
 -----
 
-``make views`` builds the hand-off views in ``build/flow/views/`` from the routed
-database of ``make final``:
+``make views`` writes every view from the routed database of ``make final`` into
+``build/flow/views/`` and takes about three and a half minutes on four threads. The
+small text views are committed under ``views/``. ``make update-views`` copies them
+there from a fresh build, and sign-off fails where a committed view differs from the
+one just built. Each committed view begins with a line that names ``make views`` as
+its generator. The views name no path and no date, so a rebuild from the same commit
+gives the same files.
 
-=====================  ====================================================================
-View                   Contents
-=====================  ====================================================================
-``ester_dft.gds``      layout with the kit's standard cells merged in. The eighteen SRAM
-                       cells are empty, because the kit has no layout for
-                       ``fakeram_256x64``.
-``ester_dft.lef``      abstract, with the pins and with every occupied layer as an
-                       obstruction
-``ester_dft_<c>.lib``  timing model for each corner (SS, TT, FF)
-``ester_dft.v``        routed netlist, scan chains included
-``ester_dft.spef``     parasitics that the flow extracted from the routed block
-``ester_dft.sdc``      the block's constraints, every mode in one file
-=====================  ====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 22 14
 
-No routed run under make has built the views yet.
+   * - File
+     - Contents
+     - Written by
+     - Committed
+   * - ``ester_dft.lef``
+     - abstract with the signal pins, the M9 supply pins and every layer from M1 to
+       M9 blocked over the outline
+     - the router
+     - yes
+   * - ``ester_dft_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of each corner, in ``func`` mode
+     - the router
+     - yes
+   * - ``ester_dft_func.sdc``, ``ester_dft_shift.sdc``
+     - constraints of each mode, as the routed block resolves them
+     - the router
+     - yes
+   * - ``pins.csv``
+     - name, direction, edge, layer, centre, width and depth of every signal pin
+     - ``flow/pin_file.py`` from the routed DEF
+     - yes
+   * - ``scan_chains.tsv``
+     - every scan flip-flop with its chain, position, clock and polarity
+     - ``flow/scan_view.py`` from the routed netlist
+     - yes
+   * - ``ir_summary.txt``
+     - static drop of each rail, with the feed, power and activity it assumes
+     - the router's grid analysis and ``flow/ir_view.py``
+     - yes
+   * - ``ir/VDD.png``, ``ir/VSS.png`` (in ``build/flow/views/``)
+     - drop map of each rail, from none (blue) to the rail's worst (red)
+     - ``flow/ir_view.py``
+     - no
+   * - ``ester_dft.gds``
+     - layout with the kit's cells merged in
+     - the flow's GDS merge
+     - no
+   * - ``ester_dft.v``
+     - routed netlist, scan chains and clock tree included
+     - the router
+     - no
+   * - ``ester_dft_SS.spef``, ``ester_dft_FF.spef``
+     - parasitics for max RC (with SS) and min RC (with FF)
+     - the router's extraction
+     - no
 
-Each timing model is written in a session of its own, because a session that holds
-several corners gives the fast model the slow clock-to-output. The models are written
-in the ``view`` mode, which leaves out the port drivers, since the model would
-otherwise count them into every arc. The SRAM has a typical Liberty view only, and all
-three models use it, so their paths through the SRAMs are estimates.
+The eighteen SRAM cells in the GDS are empty, because the kit has no layout for
+``fakeram_256x64``. Fill them from your own memory views before you stream out. The
+kit has one set of extraction rules, so the max RC and min RC files hold the same
+extraction.
 
-The constraints take their mode from the Tcl variable ``SDC_MODE``, or else from the
-environment variable of that name. Without either they fall back to the layout's own
-``flow`` mode, in which ``scan_en`` is free. Set ``func`` for functional timing,
-``shift`` for scan shift or ``view`` to leave out the port drivers. The file sources
-``/opt/signoff/sdc.tcl``, which places the port delays at the mean clock arrival, so
-that file must be present where you read the constraints.
+Each timing model is written in a session that holds only its own corner, because a
+session with several corners gives the fast model the slow clock-to-output. The
+models are written without the driving cells of the ports, the clocks' included,
+because the model would count them into every arc. They carry the block's clock
+insertion delay, so your tree balances to the latency that the models give. The
+models' ``area`` is the cell area. Take the outline from the abstract.
+
+The constraint views stand alone. Each is written from the project's constraints in a
+session with the routed block and both corners, so the register that stands for the
+mean clock arrival suits the slow and the fast corner. The driving cells are written
+without a library name, so each file reads at every corner. ``make views`` reads each
+file into a fresh OpenSTA session with the routed netlist and the kit's Liberty at SS
+and FF, and fails on any warning or error from the constraints on.
 
 Pins
 ----
 
-The pin positions are in the abstract. No separate pin list is written. The
-specification, section Floorplan, gives each port's edge, layer and pitch. The
-positions along an edge follow from the outline, which is fixed at RTL freeze, so
-take them from a routed run after that. The top routes no signal across the block,
-because M1 to M7 belong to the block and M8 and M9 to the power grid.
+The ports are sorted by name onto their edges, with bus bits in index order. The
+stream pins are centred on the core's mid-height. The APB pins pass between the SRAMs
+of the north row, and the clock, reset and scan pins between those of the south row,
+in the gap west of each twiddle bank. Every pin is 0.024 um wide and reaches 0.084 um
+into the block. ``pins.csv`` gives each pin's centre.
 
-Clocks and resets
------------------
+=====  ==========================================  =====  ========  ===================
+Edge   Ports                                       Layer  Pitch     Span (um)
+=====  ==========================================  =====  ========  ===================
+West   ``s_axis_*`` (39 pins)                      M4     0.192 um  y 96.252 to 103.548
+East   ``m_axis_*`` (44 pins)                      M4     0.192 um  y 95.772 to 104.028
+North  ``apb_*`` (81 pins)                         M5     0.144 um  x 131.436 to 142.956
+South  ``scan_in``, ``scan_en``, ``rst_n``,        M5     0.144 um  x 134.508 to 139.836
+       ``clk``, ``pclk``, ``presetn``,
+       ``scan_mode``, ``scan_out`` (38 pins)
+=====  ==========================================  =====  ========  ===================
 
-``clk`` runs at 1.10592 GHz and ``pclk`` at 100 MHz, with no phase relation. Drive
-both from the south edge. The port budgets count from the block's mean clock arrival,
-so the top must balance its own registers on each stream to that arrival. The
-insertion delays measured so far are in the specification, section Clock tree.
-``rst_n`` and ``presetn`` are asynchronous and are synchronized inside the block on
-both edges. Hold each for at least four cycles of its clock.
+The spans are from the sign-off run of commit 40a67f9. A port added later moves the
+pins of its edge, so take the positions from ``pins.csv`` of the release run.
 
-Power
------
+Clocks
+------
 
-The block takes power from the chip grid's M9 straps, which run over the block at the
-chip grid's pitch and are its supply pins. M8 and M9 inside the outline carry only
-the power grid.
+``clk`` and ``pclk`` enter at the south edge and have no phase relation. Each has one
+tree, routed on M5 to M7. The port budgets count from the mean arrival of each clock
+at the block's registers, so that is the latency your own tree must allow for.
 
-The static IR drop of the block is reported against the whole 3% limit of the
-specification. Because the drops of the levels add, the top must budget its own drop,
-from its supply to the block's M9 pins, to 3% less the block's figure. Sign-off feeds
-the block's analysis at points that stand for the chip grid's connections to the M9
-straps. These are set when the outline is fixed at RTL freeze. Until then each supply
-is fed over its whole M9 pins, which reads low. The specification, section Static IR
-drop, gives the current figures and the estimate of the share that is left to the
-top. Use the same SRAM power as the block's analysis when you add the four instances
-to the top's own analysis.
+==========================================  ========  ========  ========
+Figure                                      SS        TT        FF
+==========================================  ========  ========  ========
+``clk`` mean arrival at the registers       246.4 ps  186.4 ps  152.9 ps
+``pclk`` mean arrival at the registers      123.9 ps  93.1 ps   75.5 ps
+==========================================  ========  ========  ========
+
+In the same run the ``clk`` skew over the block's registers was 58.7 ps and the
+block's own port registers lay within 44.6 ps of the mean arrival. Clock your own
+stream registers at the block's mean arrival, that is, at your arrival at the
+block's ``clk`` pin plus the figure above. On an input, a register of yours clocked
+later than that loses the difference from the port's external delay, and one clocked
+earlier needs that much more delay on its path to meet hold, because the minimum
+external delay of every port is 0. On an output it is the other way round.
+
+Port budgets
+------------
+
+The external delays count from the mean clock arrival. What is left inside the block
+is the period less the external delay and the 27 ps setup uncertainty.
+
+In ``func``, ``clk`` runs at 904.2 ps and ``pclk`` at 10 ns.
+
+==============================================================  ======  =========  ========
+Ports                                                           Clock   Max delay  Left
+==============================================================  ======  =========  ========
+``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,           clk     590 ps     287 ps
+``s_axis_tvalid`` (inputs), ``s_axis_tready`` (output)
+``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,           clk     400 ps     477 ps
+``m_axis_tvalid`` (outputs), ``m_axis_tready`` (input)
+``apb_*``                                                       pclk    5 ns       4,973 ps
+``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[14:0]``,       clk     452.1 ps   425 ps
+``scan_out[14:0]``
+``presetn``, ``scan_in[15]``, ``scan_out[15]``                  pclk    5 ns       4,973 ps
+==============================================================  ======  =========  ========
+
+In ``shift`` both clocks run at 10 ns, and every port is budgeted at half of its
+clock's period, 5 ns. In both modes the minimum delay of every port is 0, inputs are
+driven by ``BUFx2_ASAP7_75t_L`` and the clocks by ``BUFx4_ASAP7_75t_L``, and each
+output carries 10 fF. ``clk`` and ``pclk`` are asynchronous. Every path between them
+inside the block ends on a synchronizer or on data that a handshake holds stable, and
+is bounded at one core period without clock latency.
+
+In the sign-off run of commit 40a67f9 the worst setup slack was +14.5 ps in ``func`` at
+SS and the worst hold slack +13.0 ps at FF.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low and
+asynchronous to their clocks. Each is sampled as data by a synchronizer of three
+flip-flops, so both edges take effect three cycles of its own clock later. Hold each
+reset low for at least two cycles of its clock, so that at least one rising edge
+samples it cleanly whatever its phase.
+
+========  ==================================================================
+Reset     What it does alone
+========  ==================================================================
+rst_n     ends every transfer on both streams, one cycle before the logic
+          behind them enters reset, so no beat is accepted or offered in
+          reset. It empties the descriptor queue and the tables, so every
+          user in the block is lost, and clears ERROR, the counters and
+          ``TW_ADDR``. The SRAM contents stay, so the twiddle tables need no
+          reload. APB accesses that start meanwhile end with PSLVERR.
+presetn   ends the APB access in progress and leaves the core running.
+          Descriptors already pushed stay queued.
+========  ==================================================================
+
+After a core reset the input drops beats until one carries the tag of the descriptor
+at the head of the queue. The interface description, section Resets, gives the
+details. While ``scan_mode`` is 1 each reset port bypasses its synchronizer and drives
+its domain directly.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 shifts on ``pclk``
-and chains 0 to 14 on ``clk``. In shift mode hold ``scan_en`` and ``scan_mode`` at 1
-and run both clocks at 100 MHz.
+Every flip-flop except the fourteen of the synchronizers is a scan flip-flop. Chains
+0 to 14 shift on ``clk`` and chain 15 on ``pclk``, so no chain mixes the clocks. Each
+chain runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-The layout writes the chain list as ``scan_chains.txt`` beside the routed netlist, in
-``build/flow/results/asap7/ester_dft/base/``, with one line for each flip-flop: chain,
-position from ``scan_in``, clock and instance. It is not among the views, so take it
-from there. Every stage inverts, and the netlist has inverters between some stages,
-so derive the polarity at each ``scan_out`` from the routed netlist.
+=======  ======  =========================
+Chains   Clock   Length in the run
+=======  ======  =========================
+0 to 14  clk     915 or 916 flip-flops
+15       pclk    78 flip-flops
+=======  ======  =========================
+
+The lengths are from the sign-off run of commit 40a67f9. The scan flip-flop SDFH has
+QN only, so every stage inverts, and the chains also pass some inverters. The polarity
+at each ``scan_out`` therefore differs from chain to chain. ``scan_chains.tsv`` gives
+it for every chain in its header and for every flip-flop in its rows.
+
+To shift, hold ``scan_en`` and ``scan_mode`` at 1 and run both clocks at 100 MHz. The
+test enable of each of the three clock gates is ``scan_en``, so every chain shifts
+whatever the gates' functional enables. Only the ``func`` and ``shift`` modes are
+timed. Note that OpenSTA passes no rising edge through an ASAP7 clock gate whose test
+enable is held at 1, so if you time ``shift`` in OpenSTA the registers behind the gates
+are untimed there (``make views`` counts them). Sign-off times them.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 1.6 um wide, with one VDD and one VSS strap
+in every 10 um of the block's width. In the sign-off run of commit 40a67f9 there were
+thirty of each, from y 2.151 to 197.649 um, with the VDD straps centred at x = 7.86 um
+plus multiples of 10 um and the VSS straps at 4.66 um plus multiples of 10 um. Take
+the positions of the release run from the abstract. Connect the straps from your own
+grid above M9. M8 and M9 inside the outline carry only the block's grid.
+
+The block's static drop is analysed with each rail fed at the points listed in
+``signoff/ir_sources.toml``. These stand for the chip grid's bumps above the block,
+each joined through its pad to the M9 straps under it. ``ir_summary.txt`` gives each
+rail's worst drop under that feed, with the power and activity it assumes, and
+sign-off reports the drop at the power of its functional workload.
+
+The specification's limit is 3% of the supply on each rail, and the drops of the
+levels add. The block's drop is measured from its own M9 pins, so your grid must
+deliver each rail to those pins within 3% less the block's figure.
+
+===========  ==================  ==================  ====================
+Rail         Bump feed           Block's worst drop  Left to the chip grid
+===========  ==================  ==================  ====================
+VDD          to be filled        to be filled        to be filled
+VSS          to be filled        to be filled        to be filled
+===========  ==================  ==================  ====================
+
+The SRAM's Liberty view does not carry its power at full access, so each of the
+eighteen SRAMs is assumed to draw 4 mW, 72 mW for the block. Use the same figure for the four
+instances in your own analysis. Because of that assumption every power and drop figure
+of the block is an estimate.
+
+Four instances
+--------------
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so route no
+signal across an instance. Every edge has pins, so leave a channel along each edge for
+its wires. The die keeps 2.16 um between the core and the outline on every side.
+
+Place each instance in R0 or MX. Both keep the M9 straps at their x offsets, so one
+chip grid pitch meets all four instances. Choose each instance's x origin so that its
+VDD and VSS straps fall on your grid's VDD and VSS straps. MY and R180 mirror the straps
+about the block's vertical centre, which puts VSS 3.2 um to the right of VDD instead of
+to the left, so they need a chip grid built for it. MX also moves the APB pins to the
+south edge and the clock, reset and scan pins to the north.
+
+Not checked
+-----------
+
+The following rests on an estimate or was not checked on the block:
+
+- The SRAM has a typical Liberty view only. All three timing models use it, with 10%
+  derates on its delays and checks, so every path through an SRAM is an estimate.
+- The SRAM cells in the GDS are empty, so DRC and LVS saw the SRAMs as black boxes.
+- The timing models leave out the exceptions between ``clk`` and ``pclk`` that name an
+  end point, so they can be tighter than the block.
+- ``ir_summary.txt`` takes the router's default activity, not the functional workload
+  that sign-off simulates, so its power and drop differ from sign-off's.
+- Both SPEF files come from one extraction, and sign-off extracts afresh with its own
+  engine, so its figures can differ slightly from a top-level run on these files.
+- No capture mode is timed, and no test pattern has been generated.

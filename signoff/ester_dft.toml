@@ -91,6 +91,32 @@ workload = "test=workload"
 # sources.VDD = [["M9", X, Y], ...]
 # sources.VSS = [["M9", X, Y], ...]
 
+# Hand-off views: make update-views copies them to views/ from the ones that
+# make views has just built.
+[[rebuilt]]
+committed = "views/ester_dft.lef"
+built = "build/flow/views/ester_dft.lef"
+
+[[rebuilt]]
+committed = "views/ester_dft_*.lib"
+built = "build/flow/views/ester_dft_*.lib"
+
+[[rebuilt]]
+committed = "views/ester_dft_*.sdc"
+built = "build/flow/views/ester_dft_*.sdc"
+
+[[rebuilt]]
+committed = "views/pins.csv"
+built = "build/flow/views/pins.csv"
+
+[[rebuilt]]
+committed = "views/scan_chains.tsv"
+built = "build/flow/views/scan_chains.tsv"
+
+[[rebuilt]]
+committed = "views/ir_summary.txt"
+built = "build/flow/views/ir_summary.txt"
+
 # Registers are 32 bits at word-aligned byte addresses, so the low two
 # address bits carry nothing (the interface, section Registers).
 [[allow]]
