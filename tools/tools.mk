@@ -19,3 +19,7 @@ EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version 2>&1 | tail -1)
 # Clock tree: bound the skew, which the router's tree builder otherwise spends
 # on timing, and cluster the sinks
 export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+# The router's first line in each file that it writes, which the hand-off
+# views replace with their own
+ROUTER_STAMP := generated-by:
