@@ -59,6 +59,7 @@
       "tb/user_record.sv",
       "tb/apb_bus.sv",
       "tb/apb_master.sv",
+      "tb/bank_monitor.sv",
       "tb/ester_dft_tb.sv"
     ],
     "inc": [],

@@ -131,6 +131,15 @@ Each butterfly output X is then twiddled and scaled with the pass's scale s
 - otherwise: Z = X W, with W = (C, S) from the twiddle table as 16-bit integers
   (Zr = Xr C - Xi S, Zi = Xr S + Xi C), and y = sat16(rnd(Z, 15 + s)).
 
+These rules hold for any entry that you load, because ``TW_LOW`` and ``TW_HIGH``
+take any 32-bit value. C and S are the halves of the entry as 16-bit two's
+complement numbers, and a symmetry of the table (see Twiddle tables) negates them in
+16 bits, so a negated -32768 stays -32768. Z is formed exactly. An entry of more
+than unit magnitude, such as 0x7FFF7FFF (C = S = 32767, magnitude 1.414), can carry
+Z past the range that the pass scale allows for, and sat16 then holds y at -32768
+or 32767. The block flags nothing in that case. Exponent 0 reads no entry, so its
+outputs stay exact.
+
 Block-floating-point scaling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -139,7 +148,8 @@ every sample at the start of a pass. For the first pass the fill forms it from t
 user's input samples, and for every later pass the kernel forms it from the previous
 pass's outputs. The headroom h is the number of leading zeros of this 15-bit word
 (15 when it is zero). The pass scale is s = max(0, k_r - h), with k_2 = 2 and
-k_3 = k_4 = k_5 = 3, which is the least shift for which no output can overflow. The
+k_3 = k_4 = k_5 = 3, which is the least shift for which no output can overflow
+while every twiddle entry has at most unit magnitude. The
 block exponent E is the sum of the pass scales, at most 31. It is sent as five bits.
 
 Twiddle tables

@@ -206,7 +206,11 @@ def signed16(value):
 
 
 class TwiddleUnit:
-    """Twiddle lookup from the bank images with the table symmetries."""
+    """Twiddle lookup from the bank images with the table symmetries.
+
+    The banks may hold any 32-bit entries. A symmetry negates C or S in 16 bits,
+    so -(-32768) stays -32768, as in the block.
+    """
 
     def __init__(self, banks):
         self.banks = np.array(banks, dtype=np.uint64)
@@ -224,20 +228,22 @@ class TwiddleUnit:
             offset = exponent & 127
             k = np.where(octant & 1, 128 - offset, offset)
             cosine, sine = self.entry(pair, k >> 1, k & 1)
-            choices_c = [cosine, sine, -sine, -cosine, -cosine, -sine, sine, cosine]
-            choices_s = [sine, cosine, cosine, sine, -sine, -cosine, -cosine, -sine]
+            minus_cosine = signed16(-cosine)
+            minus_sine = signed16(-sine)
+            choices_c = [cosine, sine, minus_sine, minus_cosine, minus_cosine, minus_sine, sine, cosine]
+            choices_s = [sine, cosine, cosine, sine, minus_sine, minus_cosine, minus_cosine, minus_sine]
             return np.choose(octant, choices_c), np.choose(octant, choices_s)
         if table == TABLE_125:
             mirror = exponent > 62
             k = np.where(mirror, 125 - exponent, exponent)
             cosine, sine = self.entry(pair, 65 + (k >> 1), k & 1)
-            return cosine, np.where(mirror, -sine, sine)
+            return cosine, np.where(mirror, signed16(-sine), sine)
         if table == TABLE_729:
             mirror = exponent > 364
             k = np.where(mirror, 729 - exponent, exponent)
             i = k >> 1
             cosine, sine = self.entry(k & 1, 97 + (i >> 1), i & 1)
-            return cosine, np.where(mirror, -sine, sine)
+            return cosine, np.where(mirror, signed16(-sine), sine)
         raise ValueError(f"no twiddle table {table}")
 
 
@@ -252,13 +258,17 @@ def rnd(value, shift):
 class Statistics:
     def __init__(self):
         self.saturations = 0
+        self.high = 0
+        self.low = 0
         self.scales = []
 
 
 def sat16(value, statistics):
     limited = np.clip(value, -32768, 32767)
     if statistics is not None:
-        statistics.saturations += int(np.count_nonzero(limited != value))
+        statistics.high += int(np.count_nonzero(value > 32767))
+        statistics.low += int(np.count_nonzero(value < -32768))
+        statistics.saturations = statistics.high + statistics.low
     return limited
 
 
@@ -663,6 +673,17 @@ def check_twiddles(check, banks):
             worst = max(np.max(np.abs(cosine - exact.real)), np.max(np.abs(sine - exact.imag)))
             check.expect(worst <= 1.0, f"W_{table} lookup off by {worst:.2f} LSB for pair {pair}")
         print(f"  W_{table}: {table} exponents within 1 LSB of exp(+j 2 pi e / {table})", flush=True)
+
+    # entries of any value, with the symmetries negating in 16 bits
+    lowest = TwiddleUnit([[0x8000800080008000] * 256] * 2)
+    highest = TwiddleUnit([[0x7FFF7FFF7FFF7FFF] * 256] * 2)
+    for table in (TABLE_1024, TABLE_729, TABLE_125):
+        exponents = np.arange(1, table)
+        cosine, sine = lowest.lookup(table, exponents, 0)
+        check.expect(np.all(cosine == -32768) and np.all(sine == -32768), f"W_{table} negation of -32768")
+        cosine, sine = highest.lookup(table, exponents, 1)
+        check.expect(np.all(np.abs(cosine) == 32767) and np.all(np.abs(sine) == 32767), f"W_{table} entry 0x7FFF7FFF")
+    print("  entries of -32768 stay -32768 under every symmetry", flush=True)
 
 
 def check_maps(check):

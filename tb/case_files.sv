@@ -10,6 +10,7 @@ class case_files;
   static int exponent [$];
   static int base [$];
   static logic [63:0] twiddle [2][256];
+  static logic [63:0] large_twiddle [2][256];
   static string problem = "";
 
   static function string trim(string text);
@@ -167,16 +168,27 @@ class case_files;
     return index;
   endfunction
 
-  static function bit load_twiddles(int bank);
-    string file_path;
-    logic [63:0] values [$];
-    file_path = $sformatf("tests/cases/twiddle_bank_%0d.hex", bank);
+  static function bit read_twiddle_image(string file_path, ref logic [63:0] values [$]);
     if (!read_values(file_path, 16, values)) return 1'b0;
     if (values.size() != 256) begin
       problem = $sformatf("%s holds %0d words, expected 256", file_path, values.size());
       return 1'b0;
     end
+    return 1'b1;
+  endfunction
+
+  static function bit load_twiddles(int bank);
+    logic [63:0] values [$];
+    if (!read_twiddle_image($sformatf("tests/cases/twiddle_bank_%0d.hex", bank), values)) return 1'b0;
     foreach (values[i]) twiddle[bank][i] = values[i];
+    return 1'b1;
+  endfunction
+
+  // images with entries of more than unit magnitude
+  static function bit load_large_twiddles(int bank);
+    logic [63:0] values [$];
+    if (!read_twiddle_image($sformatf("tests/cases/twiddle_large_bank_%0d.hex", bank), values)) return 1'b0;
+    foreach (values[i]) large_twiddle[bank][i] = values[i];
     return 1'b1;
   endfunction
 

@@ -72,6 +72,12 @@ module ester_dft_tb;
   logic scan_mode = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+  logic [1:0] trace_read_issue;
+  logic [7:0] trace_read_bank;
+  logic [1:0] trace_read_return;
+  logic [1:0] trace_write_issue;
+  logic [7:0] trace_write_bank;
+  logic [15:0] trace_bank_write;
 
   apb_bus apb (
     .pclk(pclk),
@@ -104,7 +110,24 @@ module ester_dft_tb;
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .trace_read_issue(trace_read_issue),
+    .trace_read_bank(trace_read_bank),
+    .trace_read_return(trace_read_return),
+    .trace_write_issue(trace_write_issue),
+    .trace_write_bank(trace_write_bank),
+    .trace_bank_write(trace_bank_write)
+  );
+
+  bank_monitor monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .read_issue(trace_read_issue),
+    .read_bank(trace_read_bank),
+    .read_return(trace_read_return),
+    .write_issue(trace_write_issue),
+    .write_bank(trace_write_bank),
+    .bank_write(trace_bank_write)
   );
 
   // run state
@@ -657,6 +680,34 @@ module ester_dft_tb;
     end
   endtask
 
+  // Write the words in which the large images differ from the boot images,
+  // each run of them from one TW_ADDR write.
+  task automatic write_twiddle_changes(bit large_entries);
+    logic [63:0] value;
+    int changed;
+    bit follows;
+    changed = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!case_files::load_large_twiddles(bank)) bench_log::abort(case_files::problem);
+      follows = 1'b0;
+      for (int word = 0; word < 256; word++) begin
+        if (case_files::large_twiddle[bank][word] === case_files::twiddle[bank][word]) begin
+          follows = 1'b0;
+          continue;
+        end
+        value = large_entries ? case_files::large_twiddle[bank][word] : case_files::twiddle[bank][word];
+        if (!follows) master.write(REG_TW_ADDR, (32'(bank) << 8) | 32'(word));
+        master.write(REG_TW_LOW, value[31:0]);
+        master.write(REG_TW_HIGH, value[63:32]);
+        follows = 1'b1;
+        changed++;
+      end
+    end
+    if (changed == 0) bench_log::abort("the large twiddle images equal the boot images");
+    if (large_entries) note($sformatf("%0d twiddle words set to large entries", changed));
+    else note($sformatf("%0d twiddle words restored", changed));
+  endtask
+
   task automatic boot();
     // release the resets at arbitrary points of their clocks
     #(20.0 + draw(1000) / 100.0);
@@ -912,6 +963,14 @@ module ester_dft_tb;
     expected_mismatch = 0;
     expected_dropped = 0;
     check_error_state("after clearing the counters");
+
+    // entries of more than unit magnitude saturate the rotators both ways
+    write_twiddle_changes(1'b1);
+    void'(user(1500, "large_twiddles", 1, 1'b1));
+    wait_outputs("large twiddle entries");
+    write_twiddle_changes(1'b0);
+    void'(user(1500, "random", 2, 1'b1));
+    wait_outputs("twiddle tables restored");
   endtask
 
   task automatic run_core_reset();
@@ -1224,6 +1283,7 @@ module ester_dft_tb;
     check_error_state("at the end");
     check_status_idle("at the end");
     note($sformatf("%0d users checked, %0d core resets", users_out, core_resets - 1));
+    monitor.finish(test_name == "workload");
     if (bench_log::errors != 0) bench_log::stop_failed();
     $display("BENCH PASS");
     $finish;

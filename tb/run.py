@@ -35,6 +35,7 @@ BENCH_FILES = [
     "tb/user_record.sv",
     "tb/apb_bus.sv",
     "tb/apb_master.sv",
+    "tb/bank_monitor.sv",
     "tb/ester_dft_tb.sv",
 ]
 
