@@ -28,7 +28,7 @@ PLACED_DEF := $(PLACED)/$(TOP).def
 PLACED_NETLIST := $(PLACED)/$(TOP).v
 VIEWS := $(FLOW_WORK)/views
 
-.PHONY: all synth place route final eco picture views check-view-sdc update-views equiv early bench signoff ci clean FORCE
+.PHONY: all synth place route final eco picture ir-sources views check-view-sdc update-views equiv early bench signoff ci clean FORCE
 all: place
 
 # Rewrite a stamp only when its inputs' content or its settings change, so
@@ -114,6 +114,11 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 picture: $(RESULTS)/6_final.gds flow/picture.tcl
 	PICTURE_DEF=$(abspath $(RESULTS))/6_final.def PICTURE_PNG=$(abspath $(FLOW_WORK))/ester_dft.png \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl
+
+# Feed points of the IR-drop check, taken from the routed layout's M9 straps
+# (committed as signoff/ir_sources.toml)
+ir-sources: $(RESULTS)/6_final.gds flow/ir_sources.py
+	$(PYTHON) flow/ir_sources.py $(RESULTS)/6_final.def --output signoff/ir_sources.toml
 
 # Hand-off views
 # Each view is written by the tool that owns it, from the routed block. The

@@ -15,9 +15,9 @@ SOUTH_ORIENT = ["MY", "R0", "MY", "R0", "R0", "MY", "R0", "MY", "R0"]
 ROW_HEIGHT = 0.27
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 GAPS = [8.0, 2.0, 8.0, 14.0, 2.0, 8.0, 2.0, 8.0]
-EDGES = [("west", r"s_axis_"), ("east", r"m_axis_"), ("north", r"apb_"),
+EDGES = [("west", r"s_axis_"), ("east", r"m_axis_"), ("north", r"apb_"), ("trace", r"trace_"),
          ("south", r"(clk|pclk|rst_n|presetn|scan_.*)$")]
-PIN_LAYER = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
+PIN_LAYER = {"west": "M4", "east": "M4", "north": "M5", "trace": "M5", "south": "M5"}
 UTILIZATION = (0.40, 0.52)
 ASPECT = (1.45, 1.55)
 CHAINS = 16
@@ -259,6 +259,7 @@ def main():
     die_left, die_bottom, die_right, die_top = design["die"]
     north_gap = (banks["D3"][1][1] + sizes[MACRO][0], banks["T0"][1][1])
     south_gap = (banks["D11"][1][1] + sizes[MACRO][0], banks["T1"][1][1])
+    north_twiddle = (banks["T0"][1][1], banks["T0"][1][1] + sizes[MACRO][0])
     misplaced = []
     for name, pin in design["pins"].items():
         if name in ("VDD", "VSS"):
@@ -269,12 +270,15 @@ def main():
             continue
         x, y = pin["place"]
         on_edge = {"west": abs(x - die_left) < 0.5, "east": abs(x - die_right) < 0.5,
-                   "north": abs(y - die_top) < 0.5, "south": abs(y - die_bottom) < 0.5}[side]
+                   "north": abs(y - die_top) < 0.5, "trace": abs(y - die_top) < 0.5,
+                   "south": abs(y - die_bottom) < 0.5}[side]
         in_gap = True
         if side == "north":
             in_gap = north_gap[0] <= x <= north_gap[1]
         if side == "south":
             in_gap = south_gap[0] <= x <= south_gap[1]
+        if side == "trace":
+            in_gap = north_twiddle[0] <= x <= north_twiddle[1]
         if not on_edge or not in_gap or pin["layer"] != PIN_LAYER[side]:
             misplaced.append(f"{name} ({pin['layer']} at {x:.3f} {y:.3f}, wanted {side} on {PIN_LAYER[side]})")
     signals = len(design["pins"]) - len({"VDD", "VSS"} & set(design["pins"]))

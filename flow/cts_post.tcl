@@ -66,8 +66,8 @@ proc tree_ancestors {net} {
   }
 }
 
-# Find the port registers, the first flip-flops behind the stream inputs
-# and the last ones before the stream outputs, through the logic between
+# Find the port registers, the first flip-flops behind the inputs and the
+# last ones before the outputs, through the logic between
 proc is_register {inst} {
   expr {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getType] ne "BLOCK"}
 }
@@ -107,21 +107,6 @@ proc port_registers {block ports direction} {
   }
   lsort -unique $found
 }
-set stream_inputs {}
-set stream_outputs {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![regexp {^[sm]_axis_} $name]} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend stream_inputs $name
-  } else {
-    lappend stream_outputs $name
-  }
-}
-set port_registers [lsort -unique [concat \
-  [port_registers $block $stream_inputs in] [port_registers $block $stream_outputs out]]]
 
 # Clock each SRAM through a buffer of its own beside its clock pin, fed from
 # a net of the tree above its request registers, so that its edge comes
@@ -294,6 +279,55 @@ dict for {name result} $best {
 
 # Reorder the scan chains by clock leaf
 source $::env(LAYOUT_SCRIPTS)/scan_reorder.tcl
+
+# List the clk port registers once the chains have their final ends. The
+# resets and test controls are left out, since they reach every register
+# through the reset bypass and the scan multiplexers, which the constraints
+# hold off.
+set inputs {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {clk pclk rst_n presetn scan_en scan_mode} || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend inputs $name
+  } else {
+    lappend outputs $name
+  }
+}
+set port_registers {}
+foreach name [lsort -unique [concat [port_registers $block $inputs in] [port_registers $block $outputs out]]] {
+  if {[flop_clock [$block findInst $name]] eq "clk"} {
+    lappend port_registers $name
+  }
+}
+
+# Hang port registers back on the leaf above the request delay buffers. The
+# chains start and end beside the scan pins in the south row, so their ends
+# are often request registers of D11 or T1, and a delayed end lands 40 ps
+# late. Its SRAM then leads it by only about 20 ps, and the hold repair
+# below pads its path into the SRAM.
+set undelayed 0
+foreach name $port_registers {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set net [$clock_pin getNet]
+  set leaf $net
+  while {1} {
+    set driver [driver_of $leaf]
+    if {$driver eq "" || ![string match *_request_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    set leaf [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$leaf ne $net} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    incr undelayed
+  }
+}
+utl::info FLW 957 "$undelayed of [llength $port_registers] port registers taken off the request delay buffers."
 
 # Re-read the constraints now that the tree is built, so that the port
 # budgets count from the mean clock arrival

@@ -11,8 +11,8 @@ set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 
 # Sort the ports by edge
-set edges {west {s_axis_*} east {m_axis_*} north {apb_*} south {clk pclk rst_n presetn scan_*}}
-set ports [dict create west {} east {} north {} south {}]
+set edges {west {s_axis_*} east {m_axis_*} north {apb_*} trace {trace_*} south {clk pclk rst_n presetn scan_*}}
+set ports [dict create west {} east {} north {} trace {} south {}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set side ""
@@ -94,6 +94,13 @@ place_row $east M4 y $core_middle $die_right 0.048 0.012 4
 lassign [twiddle_gap $block $dbu 0] gap_left gap_right
 set north [lsort -command port_order [dict get $ports north]]
 place_row $north M5 x [expr {($gap_left + $gap_right) / 2.0}] $die_top 0.048 0.012 3
+
+# Place the bank trace outputs on M5 across the top of T0, clear of the
+# APB pins in the gap beside it
+set trace [lsort -command port_order [dict get $ports trace]]
+set twiddle_left [lindex [twiddle_gap $block $dbu 0] 1]
+set macro_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / double($dbu)}]
+place_row $trace M5 x [expr {$twiddle_left + $macro_width / 2.0}] $die_top 0.048 0.012 3
 
 # Place clocks, resets and scan on M5 through the gap in the south row,
 # with the clocks in the middle

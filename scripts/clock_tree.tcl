@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] routed_session.tcl]
 # Each SRAM is clocked about 60 ps before its bank request registers at SS, so
 # that its inputs hold without delay cells. The band is the tolerance that the
 # flow's clock tree step works to. At FF only the order is judged, because the
-# offset shrinks with the delays of the tree.
+# offset shrinks with the delays of the tree. Every port register must lie
+# within the port window of its clock's mean arrival at both corners.
 set sram_ahead 60.0
 set sram_tolerance 15.0
 set port_window 30.0
@@ -35,6 +36,7 @@ unset_timing_derate
 # Insertion delay and skew of each clock at its registers
 set rows {}
 set means [dict create]
+set register_clocks [dict create]
 foreach clock {clk pclk} {
   set arrivals {}
   set first ""
@@ -43,6 +45,7 @@ foreach clock {clk pclk} {
     if {[is_macro $pin]} {
       continue
     }
+    dict set register_clocks [get_full_name $pin] $clock
     set value [arrival $pin]
     lappend arrivals $value
     if {$first eq "" || $value < [lindex $first 0]} {
@@ -104,8 +107,7 @@ if {[llength $offsets] != 18} {
   fail "[llength $offsets] SRAMs found, not 18"
 }
 
-# Port registers against the mean arrival. Sign-off's clock check judges this
-# offset, so it is only shown here beside the tree it comes from.
+# Port registers against the mean arrival
 proc is_flip_flop {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }
@@ -149,48 +151,80 @@ proc port_flip_flops {block ports direction} {
   lsort -unique $found
 }
 
-set port_groups [dict create clk {} pclk {}]
+# Take every signal port but the clocks, the resets and the test controls.
+# Those reach every register through the reset bypass and the scan
+# multiplexers, which the functional constraints hold off. The scan ports
+# stay in, because their chain ends are timed against them in every mode.
+set inputs {}
+set outputs {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[regexp {^[sm]_axis_} $name]} {
-    dict lappend port_groups clk [list $name [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]]
-  } elseif {[regexp {^apb_} $name]} {
-    dict lappend port_groups pclk [list $name [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]]
+  if {$name in {clk pclk rst_n presetn scan_en scan_mode} || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend inputs $name
+  } else {
+    lappend outputs $name
   }
 }
+set port_registers [dict create clk {} pclk {}]
+foreach name [lsort -unique [concat [port_flip_flops $block $inputs in] [port_flip_flops $block $outputs out]]] {
+  set clock_pin [get_full_name [get_pins $name/CLK]]
+  if {![dict exists $register_clocks $clock_pin]} {
+    fail "port register $name has no clock"
+  }
+  dict lappend port_registers [dict get $register_clocks $clock_pin] $name
+}
+
+# Offsets of each clock's port registers
+set port_misses {}
+set port_worst [dict create]
 puts ""
-puts [format "Port registers against the mean arrival at %s (ps), sign-off window %.0f" $corner $port_window]
-puts [format "  %-6s %9s %9s  %s" clock registers offset "farthest register"]
-dict for {clock ports} $port_groups {
-  set registers {}
-  foreach direction {in out} {
-    set names [lmap entry $ports {expr {[lindex $entry 1] eq $direction ? [lindex $entry 0] : [continue]}}]
-    lappend registers {*}[port_flip_flops $block $names $direction]
+puts [format "Port registers against the mean arrival at %s (ps), window %.0f" $corner $port_window]
+puts [format "  %-6s %9s %9s %6s  %s" clock registers offset over "farthest register"]
+dict for {clock names} $port_registers {
+  if {![llength $names]} {
+    fail "no port register found on the ports of $clock"
   }
   set worst 0.0
   set worst_name ""
-  foreach name [lsort -unique $registers] {
+  set over {}
+  foreach name $names {
     set offset [expr {[arrival [get_pins $name/CLK]] - [dict get $means $clock]}]
     if {abs($offset) > abs($worst)} {
       set worst $offset
       set worst_name $name
     }
+    if {abs($offset) > $port_window} {
+      lappend over [list $offset $name]
+    }
   }
-  if {![llength $registers]} {
-    fail "no port register found on the ports of $clock"
+  dict set port_worst $clock $worst
+  puts [format "  %-6s %9d %+9.1f %6d  %s" $clock [llength $names] $worst [llength $over] $worst_name]
+  foreach entry [lsort -real -decreasing -index 0 $over] {
+    puts [format "         over the window: %+7.1f  %s" {*}$entry]
+    lappend port_misses [format "%s %+.1f" [lindex $entry 1] [lindex $entry 0]]
   }
-  puts [format "  %-6s %9d %+9.1f  %s" $clock [llength [lsort -unique $registers]] $worst $worst_name]
 }
 
 # Verdict
 puts ""
 set clk_row [lindex $rows 0]
 set pclk_row [lindex $rows 1]
-set figure [format "clk skew %.1f ps, mean insertion %.1f ps; pclk skew %.1f ps, mean insertion %.1f ps; SRAM clocks %.1f to %.1f ps ahead" \
+set figure [format "clk skew %.1f ps, mean insertion %.1f ps; pclk skew %.1f ps, mean insertion %.1f ps; SRAM clocks %.1f to %.1f ps ahead; port registers within %+.1f ps (clk), %+.1f ps (pclk)" \
   [lindex $clk_row 5] [lindex $clk_row 3] [lindex $pclk_row 5] [lindex $pclk_row 3] \
-  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+  [dict get $port_worst clk] [dict get $port_worst pclk]]
+set problems {}
 if {[llength $misses]} {
-  puts "FAIL clock_tree $corner: $figure; [llength $misses] SRAMs off the target: [join $misses {, }]"
+  lappend problems "[llength $misses] SRAMs off the target: [join $misses {, }]"
+}
+if {[llength $port_misses]} {
+  lappend problems "[llength $port_misses] port registers outside $port_window ps: [join $port_misses {, }]"
+}
+if {[llength $problems]} {
+  puts "FAIL clock_tree $corner: $figure; [join $problems {; }]"
   exit 1
 }
 puts "PASS clock_tree $corner: $figure"

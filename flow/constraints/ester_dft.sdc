@@ -92,7 +92,7 @@ set apb_scan_out [get_ports "scan_out\[$apb_chain\]"]
 # Ports in scan shift: half of each port's clock
 if {$mode eq "shift"} {
     set core_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid m_axis_tready rst_n scan_en scan_mode}]
-    set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
+    set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid trace_*}]
     set_input_delay {*}$core -max $core_half [concat $core_inputs $core_scan_in]
     set_input_delay {*}$core -min 0 [concat $core_inputs $core_scan_in]
     set_output_delay {*}$core -max $core_half [concat $core_outputs $core_scan_out]
@@ -126,6 +126,14 @@ if {$mode eq "shift"} {
     set_input_delay {*}$apb -min 0 $apb_inputs
     set_output_delay {*}$apb -max 5000 $apb_outputs
     set_output_delay {*}$apb -min 0 $apb_outputs
+
+    # Bank trace, north edge
+    # The trace outputs feed the testbench, and a top may leave them open. Half
+    # the core period leaves 425 ps to a register that drives its pin directly,
+    # so they stay timed without binding the layout.
+    set trace_outputs [get_ports trace_*]
+    set_output_delay {*}$core -max $core_half $trace_outputs
+    set_output_delay {*}$core -min 0 $trace_outputs
 
     # Reset and scan, south edge
     set core_controls [concat [get_ports {rst_n scan_en scan_mode}] $core_scan_in]
