@@ -462,6 +462,10 @@ uncertainty. Minimum delays are 0 on every port.
      - half of ``pclk``, 5 ns
      - 4,973 ps
      - none
+   * - ``trace_*``
+     - half of ``clk``, 452.1 ps
+     - 425 ps
+     - straight from a register, for the testbench
 
 In ``shift`` every port is budgeted at half of its clock's 10 ns. Inputs are driven by
 BUFx2_ASAP7_75t_L, the clocks by BUFx4_ASAP7_75t_L, and outputs carry 10 fF.
@@ -612,7 +616,10 @@ leaves two 2 um strips, and each strip is a region that holds the 74 request
 registers of the bank beside it. A twiddle bank's request registers have a 3 um strip
 in the gap. Nothing else in the band is fenced. The lanes, the bank read
 multiplexers, the fill and drain paths and the sequencer are placed by global
-placement from the netlist and the pins, at a target density of 0.45.
+placement from the netlist and the pins, at a target density of 0.45. The sequencer
+is left unfenced because its worst paths lie inside it. A fence in the middle of the
+band made the placed worst slack 20 ps worse and the global route's overflow
+thirtyfold (see the run record Port registers, bump feed and trace port layout).
 
 Pins
 ~~~~
@@ -626,6 +633,7 @@ Edge   Ports                                               Layer  Pitch     Span
 West   ``s_axis_*`` (39 pins)                              M4     0.192 um  y 94.092 to 101.388 um
 East   ``m_axis_*`` (44 pins)                              M4     0.192 um  y 93.612 to 101.868 um
 North  ``apb_*`` (81 pins)                                 M5     0.144 um  x 127.404 to 138.924 um
+North  ``trace_*`` (38 pins)                               M5     0.144 um  x 149.868 to 155.196 um
 South  ``scan_in``, then ``scan_en``, ``rst_n``, ``clk``,  M5     0.144 um  x 130.524 to 135.852 um
        ``pclk``, ``presetn``, ``scan_mode``, then
        ``scan_out`` (38 pins)
@@ -633,7 +641,8 @@ South  ``scan_in``, then ``scan_en``, ``rst_n``, ``clk``,  M5     0.144 um  x 13
 
 The streams are centred on the core's mid-height. The APB pins pass through the gap
 west of T0, and the clock, reset and scan pins through the gap west of T1, with the
-clocks in the middle. The supply pins are the M9 straps (see Power grid).
+clocks in the middle. The bank trace pins are centred over T0, clear of the stream
+edges, and their wires cross the macro on M5, above its obstructions. The supply pins are the M9 straps (see Power grid).
 
 Rows, taps and layers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -687,11 +696,36 @@ without delay cells. The flow does this in two steps:
    SRAMs still more than 20 ps off are tried again one at a time, and the buffers are
    then held fixed.
 
-``flow/cts_post.tcl`` then reorders the scan chains by clock leaf, reads the
-constraints again with propagated clocks, reports the port registers against the mean
-arrival and repairs setup and hold at both corners with a hold margin of 15 ps. The
-flow's own repair after the tree is turned off, so that the repair sees the SRAM
-branches.
+Where no such net clocks an SRAM early enough, the script delays the bank's request
+registers instead, by one buffer on each of their leaf nets, or two for a shortfall
+over 45 ps. This moves them about 40 ps later than the rest of the tree.
+
+``flow/cts_post.tcl`` then reorders the scan chains by clock leaf, takes the port
+registers off the request delay buffers (see Port registers), reads the constraints
+again with propagated clocks, reports the port registers against the mean arrival and
+repairs setup and hold at both corners with a hold margin of 15 ps. The flow's own
+repair after the tree is turned off, so that the repair sees the SRAM branches.
+
+Port registers
+~~~~~~~~~~~~~~
+
+A port register is the first flip-flop behind an input port or the last one before
+an output port, with only logic between. The ``clk`` port registers are the stream
+registers, the first and last flip-flop of each of the fifteen ``clk`` scan chains
+and the bank trace registers. The chain ends count because the scan ports are timed
+in every mode. The resets and the test controls are left out, since the constraints
+hold the reset bypass and the scan multiplexers that they reach. Every port register
+must be clocked within 30 ps of its clock's mean arrival at SS and at FF.
+
+The chains start and end beside the scan pins in the gap west of T1, so their ends are
+often request registers of D11 or T1, the banks whose request registers are most often
+delayed. After the scan reorder ``flow/cts_post.tcl`` therefore hangs every port
+register that sits behind a request delay buffer back on the leaf net above the
+buffer. The SRAM then leads that one register by only about 20 ps, and the hold repair
+pads its paths into the SRAM.
+
+``scripts/clock_tree.tcl`` lists the port registers in the same way, prints the
+farthest of each clock and every one outside the window, and fails if there is one.
 
 Measured tree
 ~~~~~~~~~~~~~
@@ -733,7 +767,7 @@ estimates. The insertion delays and skews leave out the SRAM clock pins.
      - 42.4 to 111.0 ps
      - 24.1 to 56.9 ps
      - 4.5 to 60.9 ps
-   * - Farthest of the 125 ``clk`` port registers from the mean
+   * - Farthest of the 125 ``clk`` stream registers from the mean
      - 30 ps
      - +81.0 ps
      - +47.8 ps
@@ -787,18 +821,33 @@ The grid above                                 latest run            299 mW   22
 
 The figures are from ``build/layout/real_final.log`` and from
 ``build/layout/real/logs/asap7/ester_dft/base/6_report.log``. The analysis used its
-default feed points, not the chip grid's connections. Scaled to 150 mW, the latest
-grid gives about 11 mV (1.7% to 1.8%) on each rail. This is an estimate, because the
-SRAMs' assumed power sits in the macro rows and not where the default activity puts
-it. The sign-off drop, with
-4 mW in each SRAM and feed points at the chip grid's connections, has not been run
-yet.
+default feed points, not the chip grid's connections.
 
-Note that in a hierarchy the limit is shared between the levels, because their drops
-add. The block's drop is measured from its own M9 pins and reported against the whole
-3%. The top's own drop, from its supply to the block's M9 pins, comes on top of it, so
-the top must budget its grid to the 3% less the block's figure. If the estimate holds,
-that leaves the top about 1.2%.
+Bump feed
+~~~~~~~~~
+
+Sign-off feeds each rail at the chip's bumps instead of over the block's whole M9
+pins. A bump array feeds both rails with the same count and spacing, so each rail is
+assumed to have bumps 50 um apart in both directions over the block. The rails share
+six columns, and the four VSS rows lie 25 um above the four VDD rows. This gives 24
+bumps for each rail on the 292.95 x 199.80 um die, centred, with every pad inside it.
+Each bump is a 16 um pad on the M9 straps. A column stands midway between a VDD strap
+and the VSS strap beyond it, so every pad covers two straps of its rail and gives six
+feed points, three along each strap. ``flow/ir_sources.py`` (``make ir-sources``)
+writes the points from the routed DEF into ``signoff/ir_sources.toml``.
+
+=====  ==========  ===========  ==========================  ==========================
+Rail   Bumps       Feed points  Worst drop, sign-off        Place
+=====  ==========  ===========  ==========================  ==========================
+VDD    24 (6 x 4)  144          IR_VDD_ROW
+VSS    24 (6 x 4)  144          IR_VSS_ROW
+=====  ==========  ===========  ==========================  ==========================
+
+The drops of the block and of the chip grid above it add, so the 3% per rail is split
+between them. The block takes IR_BLOCK_SHARE, its worst rail with this feed rounded
+up. The chip grid, from the supply to the bumps, may then drop IR_CHIP_SHARE on each
+rail. The power rests on the SRAM's typical-only model with 4 mW in each SRAM, so the
+block's figure is an estimate.
 
 Scan
 ----

@@ -124,6 +124,7 @@ set trials [dict create]
 set best [dict create]
 set buffers [dict create]
 set registers [dict create]
+set register_leaves [dict create]
 dict for {name net_name} $::sram_clock_nets {
   set macro [$block findInst $name]
   set clock_pin [$macro findITerm clk]
@@ -148,6 +149,7 @@ dict for {name net_name} $::sram_clock_nets {
     dict incr leaves [[$inst findITerm CLK] getNet]
   }
   set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
+  dict set register_leaves $name $leaf
   set tries {}
   foreach net [lrange [tree_ancestors $leaf] 0 3] {
     set driver [driver_of $net]
@@ -207,28 +209,35 @@ dict for {name result} $best {
   feed_buffer [dict get $buffers $name] {*}[lrange $result 1 2]
 }
 
-# Tries of one SRAM shift the others, so try again, one SRAM at a time,
-# where the offset is still more than 20 ps off
-estimate_parasitics -placement
-set retried 0
-dict for {name tries} $trials {
-  set buffer [dict get $buffers $name]
-  set error [offset_error $name [dict get $registers $name] $offset]
-  if {$error <= 20.0} {
-    continue
-  }
-  incr retried
-  set kept [list $error {*}[lrange [dict get $best $name] 1 2]]
+# Try the feeds of one SRAM alone, and keep the one nearest the offset
+proc retry_feed {name buffer registers tries offset kept} {
   foreach try $tries {
     feed_buffer $buffer {*}$try
     estimate_parasitics -placement
-    set error [offset_error $name [dict get $registers $name] $offset]
+    set error [offset_error $name $registers $offset]
     if {$error < [lindex $kept 0]} {
       set kept [list $error {*}$try]
     }
   }
   feed_buffer $buffer {*}[lrange $kept 1 2]
-  dict set best $name $kept
+  return $kept
+}
+
+# Tries of one SRAM shift the others, so try again, one SRAM at a time,
+# where the offset is still more than 10 ps off. The check allows 15 ps
+# after routing, and the routed offset has come out up to 5 ps from this
+# estimate.
+estimate_parasitics -placement
+set retried 0
+dict for {name tries} $trials {
+  set buffer [dict get $buffers $name]
+  set error [offset_error $name [dict get $registers $name] $offset]
+  if {$error <= 10.0} {
+    continue
+  }
+  incr retried
+  dict set best $name [retry_feed $name $buffer [dict get $registers $name] $tries $offset \
+    [list $error {*}[lrange [dict get $best $name] 1 2]]]
 }
 # Where no net clocks the SRAM early enough, delay its request registers
 # instead: put one buffer, or two for a shortfall over 45 ps, between each
@@ -236,9 +245,10 @@ dict for {name tries} $trials {
 # the band, so the delay also widens that path.
 estimate_parasitics -placement
 set delayed 0
+set delayed_banks {}
 dict for {name buffer} $buffers {
   set shortfall [expr {$offset - ([bank_arrival [dict get $registers $name] slow] - [rise_arrival [get_pins "$name/clk"] slow])}]
-  if {$shortfall <= 20.0} {
+  if {$shortfall <= 10.0} {
     continue
   }
   set prefix [lindex [split $name ./] 0]
@@ -258,6 +268,19 @@ dict for {name buffer} $buffers {
     }
   }
   incr delayed
+  lappend delayed_banks $name
+}
+
+# Feed the delayed banks' SRAMs again, now also from the registers' old leaf
+# nets, because one delay stage can overshoot the offset by up to 30 ps
+estimate_parasitics -placement
+foreach name $delayed_banks {
+  set leaf [dict get $register_leaves $name]
+  set tries [concat [lmap size $sizes {list $leaf $size}] [dict get $trials $name]]
+  set buffer [dict get $buffers $name]
+  set error [offset_error $name [dict get $registers $name] $offset]
+  dict set best $name [retry_feed $name $buffer [dict get $registers $name] $tries $offset \
+    [list $error {*}[lrange [dict get $best $name] 1 2]]]
 }
 dict for {name buffer} $buffers {
   set_dont_touch [get_cells [$buffer getName]]
@@ -336,13 +359,95 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Report the port registers against the mean arrival of the clk registers
+# List the clk registers by 20 um bin
 set clock_registers {}
+set bins [dict create]
 foreach inst [$block getInsts] {
   if {[is_register $inst] && [flop_clock $inst] eq "clk"} {
     lappend clock_registers [$inst getName]
+    lassign [$inst getLocation] x y
+    dict lappend bins [expr {$x / (20 * $dbu)}],[expr {$y / (20 * $dbu)}] $inst
   }
 }
+
+proc ungated_leaf {net} {
+  if {[string match *_request_clock_* [$net getName]]} {
+    return 0
+  }
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Move a port register that is still more than 15 ps from the mean onto
+# the leaf net of a register nearby whose clock comes nearer it. The
+# registers' own leaf is chosen for the registers around it, such as a
+# bank's request registers at a chain end, and one more sink does not load
+# another leaf measurably. Both corners must come nearer the mean.
+foreach scene {slow fast} {
+  set ::arrival_of($scene) [dict create]
+  foreach name $clock_registers {
+    dict set ::arrival_of($scene) $name [rise_arrival [get_pins $name/CLK] $scene]
+  }
+  set ::clock_mean($scene) [mean [dict values $::arrival_of($scene)]]
+}
+proc port_gap {name} {
+  set gap 0.0
+  foreach scene {slow fast} {
+    set offset [expr {abs([dict get $::arrival_of($scene) $name] - $::clock_mean($scene))}]
+    set gap [expr {max($gap, $offset)}]
+  }
+  return $gap
+}
+set moved 0
+foreach name $port_registers {
+  set gap [port_gap $name]
+  if {$gap <= 15.0} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  set column [expr {$x / (20 * $dbu)}]
+  set row [expr {$y / (20 * $dbu)}]
+  set choice ""
+  set chosen_gap [expr {$gap - 5.0}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {![dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
+        continue
+      }
+      foreach other [dict get $bins [expr {$column + $dx}],[expr {$row + $dy}]] {
+        set net [[$other findITerm CLK] getNet]
+        if {$net eq [$clock_pin getNet] || [$other getName] in $port_registers || ![ungated_leaf $net]} {
+          continue
+        }
+        set other_gap [port_gap [$other getName]]
+        if {$other_gap < $chosen_gap} {
+          set choice $net
+          set chosen_gap $other_gap
+        }
+      }
+    }
+  }
+  if {$choice ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $choice
+    incr moved
+  }
+}
+utl::info FLW 958 "$moved port registers moved to a leaf net nearer the mean clock arrival."
+estimate_parasitics -placement
+
+# Report the port registers against the mean arrival of the clk registers
 foreach scene {slow fast} {
   set all [mean [lmap name $clock_registers {rise_arrival [get_pins $name/CLK] $scene}]]
   set worst 0.0
