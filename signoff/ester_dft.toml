@@ -24,6 +24,14 @@ sdc = ["flow/constraints/ester_dft.sdc"]
 vars = { SDC_MODE = "shift" }
 
 # The gate simulations use the testbench's SRAM model, as the RTL runs do.
+# The bank trace port is the block's own addition for the testbench, which
+# times every bank access from it, and is not in the specification's limits.
+# It is budgeted at half of clk, like the other test ports.
+[[timing.port]]
+name = ["trace_*"]
+modes = ["func"]
+output_pct = [0.0, 50.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
