@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 worked concrete cases through it. A second review of the plan and the requirements
-added R13 to R18. Each row gives the failing case, its severity, the fix now in the
+added R13 to R18, and a review of the first clean-checkout sign-off run added R19 to
+R23. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Runs of the testbench are named
 by their plusargs (``test=lengths`` and so on).
 
@@ -158,3 +159,47 @@ by their plusargs (``test=lengths`` and so on).
      - A lane emits its outputs a fixed time after a butterfly's last input, and the
        sequencer spaces the last inputs by the previous radix.
      - the lane timing assertions and ``test=multi_user``
+   * - R19
+     - The bank latency was checked only by assertions inside the crossbar, written
+       with the RTL. The testbench could not see a bank access, so a bank one cycle
+       late in every access would have passed it.
+     - moderate
+     - The block shows every kernel read issue, read return, write issue and SRAM
+       write on the bank trace ports, one register stage late. The testbench times
+       every access of every bank from them.
+     - the bank latency monitor in every run, and the latency figures and the
+       per-bank table of ``test=workload``
+   * - R20
+     - While idle, the drain FIFO and the slot buffer read past their array ends.
+       The gate netlist and the RTL then differ in those cycles, and a four-state
+       simulation shows X.
+     - moderate
+     - The slot buffer's indices are reset and an out-of-range read returns the last
+       entry. The drain FIFO uses one-hot pointers. An assertion checks every array
+       index in every cycle.
+     - the four-state check on the RTL and the netlist, and equivalence with
+       unknowns free
+   * - R21
+     - The head and tail flip-flops of the scan chains are port registers too,
+       because the scan ports are timed in every mode. Two chain heads sat behind
+       request delay buffers, 43.0 ps from the mean clock arrival.
+     - moderate
+     - After the scan reorder the clock-tree step takes every port register off the
+       request delay buffers. The clock-tree check lists every port register and
+       fails outside 30 ps.
+     - ``scripts/clock_tree.tcl`` at SS and FF, and sign-off's clocks check
+   * - R22
+     - The bump feed put the VSS array half a pitch off the VDD array, and the
+       outline clipped it to 15 bumps against 24. VSS then dropped 2.30%.
+     - moderate
+     - Both rails have 24 bumps on the same 50 um array, the VSS rows 25 um above
+       the VDD rows.
+     - sign-off's static IR drop
+   * - R23
+     - A host can load a twiddle entry of more than unit magnitude, such as
+       0x7FFF7FFF. The pass scale then no longer rules out overflow, and the output
+       was neither specified nor tested.
+     - minor
+     - The rounding and saturation rules hold for any entry, so such outputs
+       saturate. The model takes any table.
+     - ``test=errors``, with large entries in both twiddle banks for one user

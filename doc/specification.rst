@@ -244,6 +244,14 @@ over the radix sequence of n1', n2 = digit reversal of k2 in base 3 over b+1 dig
 and n3 = digit reversal of k3 in base 5 over c digits. Its local word then follows
 from b as above.
 
+Throughput
+----------
+
+A carrier-symbol of the shared carrier must leave the block within 6,583 clk cycles
+of the one before it, which is the real-time budget. A lone 3,240-point user must
+give its first output at most 6,000 cycles after its TLAST beat at four lanes, and
+the goal scales with the lane count (6,000 x 4 / LANES).
+
 Kernel
 ------
 
@@ -667,8 +675,7 @@ Clock tree
 Each clock has one tree, built by clock tree synthesis on the registers alone. The
 tree is routed on M5 to M7, and its wires are estimated with M5's resistance and
 capacitance before routing. The layout settings give the tree no skew bound, so the
-tree builder's default applies. The latest layout run was built with a 40 ps bound
-given on its command line, which the settings do not hold yet.
+tree builder's default applies.
 
 Clock gates
 ~~~~~~~~~~~
@@ -688,17 +695,19 @@ without delay cells. The flow does this in two steps:
 
 1. Before the tree is built, ``flow/cts_pre.tcl`` takes the SRAM clock pins off the
    clock net. The tree builder would otherwise balance the macros with the registers.
-2. After the tree, ``flow/cts_post.tcl`` feeds each SRAM through a branch of its own, a
-   tap buffer at the driver of a tree net above the bank's request registers and an
-   end buffer in the channel, 2.5 um from the clock pin. It tries each such net whose
-   driver lies within 160 um and switches no more than 130 ps before the target, with
-   end buffers of three sizes, and keeps the pair nearest 60 ps at the slow corner.
-   SRAMs still more than 20 ps off are tried again one at a time, and the buffers are
-   then held fixed.
+2. After the tree, ``flow/cts_post.tcl`` feeds each SRAM through a buffer of its own
+   in the channel, 2.5 um from the clock pin. The buffer is fed from one of the four
+   tree nets above the leaf net of most of the bank's request registers, among those
+   whose driver lies within 100 um. Each net is tried with three buffer sizes
+   (BUFx4, BUFx6f and BUFx8), and the try nearest 60 ps at the slow corner is kept.
+   SRAMs still more than 10 ps off are tried again one at a time.
 
 Where no such net clocks an SRAM early enough, the script delays the bank's request
 registers instead, by one buffer on each of their leaf nets, or two for a shortfall
-over 45 ps. This moves them about 40 ps later than the rest of the tree.
+over 45 ps. This moves them about 40 ps later, and the SRAM buffer of each delayed bank
+is then tried again, with the registers' old leaf net among the feeds. The buffers are
+then held fixed. The step aims within 10 ps of the offset, because the check allows
+15 ps and the routed offset has come out up to 5 ps from the placement estimate.
 
 ``flow/cts_post.tcl`` then reorders the scan chains by clock leaf, takes the port
 registers off the request delay buffers (see Port registers), reads the constraints
@@ -724,59 +733,57 @@ register that sits behind a request delay buffer back on the leaf net above the
 buffer. The SRAM then leads that one register by only about 20 ps, and the hold repair
 pads its paths into the SRAM.
 
+A chain end can also be a request register on a late leaf of the tree, because the
+leaf suits the bank's other registers. After the constraints are read again, every
+port register that is more than 15 ps from the mean arrival at either corner is moved
+to the leaf net of a register within about 20 um whose clock comes at least 5 ps
+nearer the mean at both corners. Only ungated leaf nets that are not request delay
+nets are taken.
+
 ``scripts/clock_tree.tcl`` lists the port registers in the same way, prints the
 farthest of each clock and every one outside the window, and fails if there is one.
 
 Measured tree
 ~~~~~~~~~~~~~
 
-The routed figures come from ``scripts/clock_tree.tcl``
-(``make own-check-clock_tree_SS`` and ``own-check-clock_tree_FF``) with the flow's
-extracted parasitics and without OCV derates, on the first routed database of the
-layout (logs in ``build/checks/run_final/``).
-The last column is the report of ``flow/cts_post.tcl`` in the latest layout run
-(``build/layout/real/logs/asap7/ester_dft/base/4_1_cts.log``), from placement
-estimates. The insertion delays and skews leave out the SRAM clock pins.
+The figures come from ``scripts/clock_tree.tcl`` (``make own-check-clock_tree_SS`` and
+``own-check-clock_tree_FF``) on the routed layout of the release run, with the flow's
+extracted parasitics and without OCV derates. The insertion delays and skews leave out
+the SRAM clock pins. The ``clk`` skew includes the request registers that the step
+delayed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
+   :widths: 40 24 18 18
 
    * - Figure
      - Target
-     - First routed run, SS
-     - First routed run, FF
-     - Latest run after the tree, SS
-   * - ``clk`` mean insertion delay
+     - SS
+     - FF
+   * - ``clk`` mean insertion delay over its 13,774 sinks
      - none
-     - 247.0 ps
-     - 150.5 ps
-     - 240.5 ps
-   * - ``clk`` skew over its 12,277 registers
+     - 245.8 ps
+     - 150.8 ps
+   * - ``clk`` skew
      - none
-     - 116.1 ps
-     - 79.5 ps
-     - not reported
+     - 84.0 ps
+     - 62.0 ps
    * - ``pclk`` mean insertion delay and skew
      - none
-     - 117.5 ps, 2.5 ps
-     - 73.5 ps, 1.8 ps
-     - not reported
+     - 140.6 ps, 2.3 ps
+     - 86.6 ps, 3.0 ps
    * - SRAM clock ahead of its request registers
      - 60 ps within 15 ps at SS, positive at FF
-     - 42.4 to 111.0 ps
-     - 24.1 to 56.9 ps
-     - 4.5 to 60.9 ps
-   * - Farthest of the 125 ``clk`` stream registers from the mean
+     - 47.7 to 65.0 ps
+     - 33.5 to 43.7 ps
+   * - Farthest of the 194 ``clk`` port registers from the mean
      - 30 ps
-     - +81.0 ps
-     - +47.8 ps
-     - +4.1 ps
-
-Neither run meets the SRAM clock target yet. In the first routed run six SRAMs were
-outside the band at SS, so the SS check failed, and the output port's
-``skid_user[1]`` register lay 81 ps late. The ``pclk`` port registers lay within 1.3 ps
-of their mean.
+     - +23.2 ps
+     - +20.1 ps
+   * - Farthest of the 78 ``pclk`` port registers from the mean
+     - 30 ps
+     - +1.2 ps
+     - +1.3 ps
 
 Power grid
 ----------
@@ -805,7 +812,7 @@ check.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification's limit is 3% per rail, 18.9 mV at 0.63 V. The block is expected to
+The specification's limit is 3% per rail, 21 mV at the 0.7 V typical supply at which the drop is analysed. The block is expected to
 draw about 150 mW. That figure was set for a core of 0.047 mm2, and the routed core is
 0.054 mm2. Each SRAM is assumed to draw 4 mW at full access, because its model carries
 no power. The grid was sized from the drop that the flow reports after routing, at
@@ -819,9 +826,8 @@ M9 at 20 um
 The grid above                                 latest run            299 mW   22.5 mV (3.57%)     21.6 mV (3.42%)
 =============================================  ====================  =======  ==================  ==================
 
-The figures are from ``build/layout/real_final.log`` and from
-``build/layout/real/logs/asap7/ester_dft/base/6_report.log``. The analysis used its
-default feed points, not the chip grid's connections.
+The figures are from the router's drop analysis after routing in those runs, with
+its default feed points, not the chip grid's connections.
 
 Bump feed
 ~~~~~~~~~
@@ -839,15 +845,16 @@ writes the points from the routed DEF into ``signoff/ir_sources.toml``.
 =====  ==========  ===========  ==========================  ==========================
 Rail   Bumps       Feed points  Worst drop, sign-off        Place
 =====  ==========  ===========  ==========================  ==========================
-VDD    24 (6 x 4)  144          IR_VDD_ROW
-VSS    24 (6 x 4)  144          IR_VSS_ROW
+VDD    24 (6 x 4)  144          11.7 mV (1.68%)             SRAM pins of D5, north row
+VSS    24 (6 x 4)  144          12.6 mV (1.80%)             SRAM pins of D13, south row
 =====  ==========  ===========  ==========================  ==========================
 
 The drops of the block and of the chip grid above it add, so the 3% per rail is split
-between them. The block takes IR_BLOCK_SHARE, its worst rail with this feed rounded
-up. The chip grid, from the supply to the bumps, may then drop IR_CHIP_SHARE on each
-rail. The power rests on the SRAM's typical-only model with 4 mW in each SRAM, so the
-block's figure is an estimate.
+between them. The block takes 2.0%, its worst rail with this feed (1.80%) rounded up.
+The chip grid, from the supply to the bumps, may then drop 1.0% on each rail. The
+power (156.0 mW in sign-off's workload) rests on the SRAM's typical-only model with
+4 mW in each SRAM, so the block's figures are estimates. The worst points lie at the
+SRAMs, where each SRAM's assumed power enters the grid.
 
 Scan
 ----
