@@ -53,6 +53,11 @@ module ester_dft_tb;
   localparam int SHOWN_SAMPLES = 3;
   localparam realtime RUN_LIMIT_NS = 1.0e6;
 
+  // real-time goals, in clk cycles
+  localparam int SYMBOL_BUDGET = 6583;
+  localparam int LATENCY_3240_GOAL = 6000;
+  localparam int GOAL_LANES = 4;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -1225,9 +1230,13 @@ module ester_dft_tb;
     user_record symbol_first [4];
     logic [31:0] value;
     realtime start_time;
+    longint symbols_span;
+    longint lone_cycles;
+    int lanes;
 
     master.read(REG_ID, value);
-    $display("FIGURE lanes %0d", value[15:8]);
+    lanes = int'(value[15:8]);
+    $display("FIGURE lanes %0d", lanes);
 
     gap_percent = 0;
     ready_percent = 100;
@@ -1240,7 +1249,15 @@ module ester_dft_tb;
     wait_outputs("shared carrier");
     $display("FIGURE load_start_ns %0.1f", start_time);
     $display("FIGURE load_end_ns %0.1f", $realtime);
-    $display("FIGURE symbol_cycles %0d", (symbol_first[3].first_output_cycle - symbol_first[0].first_output_cycle) / 3);
+    symbols_span = symbol_first[3].first_output_cycle - symbol_first[0].first_output_cycle;
+    $display("FIGURE symbol_cycles %0d", symbols_span / 3);
+
+    // Judge the sum of the three gaps, so that a mean just over the budget
+    // does not pass by its rounding.
+    if (symbols_span > 3 * SYMBOL_BUDGET) begin
+      fail($sformatf("symbol_cycles %0d is over the real-time budget of %0d cycles per carrier-symbol (%0d cycles for three symbols)",
+                     symbols_span / 3, SYMBOL_BUDGET, symbols_span));
+    end
 
     // lone full-size user: cycles from its TLAST beat to its first output
     clk_cycles(100);
@@ -1251,7 +1268,14 @@ module ester_dft_tb;
     follower = add_user(60, "random", 10, 1'b1);
     push_queue.push_back(follower);
     wait_outputs("lone 3,240-point user");
-    $display("FIGURE cycles_3240 %0d", lone.first_output_cycle - lone.tlast_cycle);
+    lone_cycles = lone.first_output_cycle - lone.tlast_cycle;
+    $display("FIGURE cycles_3240 %0d", lone_cycles);
+
+    // scale the goal with the lane count
+    if (lone_cycles * lanes > longint'(LATENCY_3240_GOAL) * GOAL_LANES) begin
+      fail($sformatf("cycles_3240 %0d at %0d lanes is over the goal of %0d cycles at %0d lanes",
+                     lone_cycles, lanes, LATENCY_3240_GOAL, GOAL_LANES));
+    end
     clk_cycles(200);
     send_user(follower);
     wait_outputs("next burst's user, sent late");
