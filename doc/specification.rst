@@ -487,11 +487,26 @@ the request and acknowledge handshake holds stable. These paths are bounded at o
 core period in both directions, without clock latency, and hold is not checked on
 them.
 
-Farthest bank read path
-~~~~~~~~~~~~~~~~~~~~~~~
+Bank stages
+~~~~~~~~~~~
 
-The SRAM cycle of the read path carries the SRAM access, the wire from the bank to
-the lanes and the bank multiplexer. Nothing can move out of it, because the read
+Each stage of the read and write paths must be captured exactly one clk cycle after
+its launch, on every bank, so that the latency stays the same for all sixteen banks.
+
+=====  ==============================================
+Stage  From and to
+=====  ==============================================
+R1     address register to bank request register
+R2     bank request register to SRAM
+R3     SRAM to lane read register
+R4     lane read register to kernel input register
+W1     kernel output register to pair write register
+W2     pair write register to bank request register
+W3     bank request register to SRAM
+=====  ==============================================
+
+The SRAM cycle of the read path (R3) carries the SRAM access, the wire from the bank
+to the lanes and the bank multiplexer. Nothing can move out of it, because the read
 latency is fixed at four cycles. The budget places the lane read register at the mean
 clock arrival and the SRAM clock 60 ps earlier (see Clock tree).
 
@@ -504,35 +519,44 @@ clock arrival and the SRAM clock 60 ps earlier (see Clock tree).
      - Measured, bank D0
    * - SRAM clock ahead of the lane read register's clock
      - 60 ps
-     - -1.9 ps
+     - 0.0 ps
    * - SRAM access, 218 ps in the Liberty view, with the 10% derate
      - 240 ps
      - 239.8 ps
    * - Wire across the band and bank multiplexer
      - 90 + 100 ps over about 160 um
-     - 272.7 ps over 227 um
+     - 323.5 ps over 211.5 um
    * - Flip-flop setup and setup uncertainty
      - 47 ps
-     - 51.8 ps
+     - 52.4 ps
    * - Clock reconvergence credit
      - not counted
-     - 9.9 ps
+     - 15.8 ps
    * - Slack
      - 487 ps, about 460 ps after the 5% derates
-     - 347.9 ps
+     - 304.3 ps
 
-The measured column is an estimate because it contains the SRAM access. It comes from
-``scripts/farthest_bank.tcl`` (``make own-check-farthest_bank``) at SS with the flow's
-extracted parasitics, run on the first routed database of the layout (kept in
-``build/checks/inputs/final/``, log in ``build/checks/run_final/farthest_bank.log``).
-The script times the SRAM read of every data bank into the lane read registers, takes the
-bank farthest from their centroid, and times that bank's four stages, each of which
-must be captured exactly one cycle after launch. In that run the lane read registers
-were centred at (195.8, 90.5) um, east of the core's centre, so the farthest bank was
-D0 at 227 um (Manhattan distance). All sixteen banks met the SRAM cycle with 326.9 to
-457.4 ps of slack, and D0's worst stage, from the address register to the bank
-request register, had 218.3 ps. The latest layout run (``build/layout/real``) has not
-been measured yet.
+``scripts/farthest_bank.tcl`` (``make own-check-farthest_bank_SS`` and
+``own-check-farthest_bank_FF``) times every stage of every data bank on the routed
+layout with sign-off's own parasitics, setup at SS and hold at FF, and fails on a stage
+that is not met or not found. It marks the bank farthest from the centroid of the lane
+read registers (Manhattan distance). R4 and W1 use the same registers for every bank.
+In the release run the lane read registers were centred at (176.8, 88.4) um, and the
+farthest bank was D0 at 211.5 um. The figures rest on the SRAM's typical-only view and
+are estimates.
+
+=====================================  ====================  ====================
+Figure, release run                    Setup at SS           Hold at FF
+=====================================  ====================  ====================
+Worst stage of any bank                +118.9 ps (D2, W2)    +12.9 ps (W1)
+Worst stage of D0, the farthest bank   +228.3 ps (R1)        +12.9 ps (W1)
+Worst SRAM stage (R3)                  +264.7 ps (D8)        +202.8 ps (D4)
+=====================================  ====================  ====================
+
+The measured column of the budget table comes from the D0 path of R3 in the same run.
+The SRAM clock leads its own request registers by about 60 ps, but the lane read
+registers lie on an early part of the tree, so the read cycle does not gain the
+offset. It still meets with 304 ps.
 
 Hold into the SRAMs
 ~~~~~~~~~~~~~~~~~~~

@@ -68,3 +68,19 @@ run is in this folder.
      - n/a
      - 0
      - 12,303
+   * - Port registers and bump feed (07), final
+     - GDS
+     - +5.2 (flow's report)
+     - 0
+     - not reported
+     - 58 edges, none short
+     - 0
+     - 12,362 (44.7% with macros)
+   * - Port registers and bump feed (07), sign-off
+     - full sign-off and own checks
+     - +11.2
+     - 0
+     - +9.7
+     - n/a
+     - 0
+     - 12,362
