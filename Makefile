@@ -28,7 +28,7 @@ PLACED_DEF := $(PLACED)/$(TOP).def
 PLACED_NETLIST := $(PLACED)/$(TOP).v
 VIEWS := $(FLOW_WORK)/views
 
-.PHONY: all synth place route final eco picture ir-sources views check-view-sdc update-views equiv early bench signoff ci clean FORCE
+.PHONY: all synth place route final eco picture ir-sources activity views check-view-sdc update-views equiv early bench signoff ci clean FORCE
 all: place
 
 # Rewrite a stamp only when its inputs' content or its settings change, so
@@ -120,6 +120,18 @@ picture: $(RESULTS)/6_final.gds flow/picture.tcl
 ir-sources: $(RESULTS)/6_final.gds flow/ir_sources.py
 	$(PYTHON) flow/ir_sources.py $(RESULTS)/6_final.def --output signoff/ir_sources.toml
 
+# Switching activity of the workload's shared-carrier traffic on the routed
+# netlist, for the IR-drop view. It takes two gate-level runs of the workload.
+ACTIVITY := $(FLOW_WORK)/activity/workload.saif
+ACTIVITY_INPUTS := $(RESULTS)/6_final.gds flow/ir_activity.py scripts/cell_models.py tb/run.py design.json \
+	$(RTL) $(wildcard tb/*.sv tb/models/*) $(SIMULATE)
+
+activity: $(ACTIVITY)
+
+$(ACTIVITY): $(ACTIVITY_INPUTS)
+	rm -f $@
+	$(PYTHON) flow/ir_activity.py --netlist $(RESULTS)/6_final.v --work $(@D) --output $@ --threads $(THREADS)
+
 # Hand-off views
 # Each view is written by the tool that owns it, from the routed block. The
 # text views that integration reads are committed under views/ by
@@ -128,7 +140,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 TEXT_VIEWS := $(TOP).lef $(VIEW_CORNERS:%=$(TOP)_%.lib) $(VIEW_MODES:%=$(TOP)_%.sdc) pins.csv scan_chains.tsv ir_summary.txt
 VIEW_INPUTS := $(RESULTS)/6_final.gds flow/write_views.tcl flow/check_view_sdc.tcl flow/pin_file.py flow/scan_view.py \
-	flow/ir_view.py signoff/ir_sources.toml
+	flow/ir_view.py signoff/ir_sources.toml $(ACTIVITY)
 TYPICAL_LIBERTY = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_*))
 VIEW_SESSION = VIEWS_DIR=$(VIEWS) FINAL_DB=$(RESULTS)/6_final.odb SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/write_views.tcl
 
@@ -172,14 +184,15 @@ views: $(VIEW_INPUTS)
 	for mode in $(VIEW_MODES); do \
 		$(MAKE) --no-print-directory check-view-sdc VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc || exit 1; \
 	done
-	@echo "views: static IR drop"
+	@echo "views: static IR drop at the workload's activity"
 	$(PYTHON) flow/ir_view.py feed --dir $(VIEWS)/ir --sources signoff/ir_sources.toml \
 		--limits signoff/$(TOP).limits.toml --liberty $(TYPICAL_LIBERTY)
-	VIEW_STEP=ir IR_DIR=$(VIEWS)/ir VIEW_SPEF=$(VIEWS)/$(TOP)_SS.spef $(VIEW_SESSION) > $(VIEWS)/ir.log 2>&1 \
+	VIEW_STEP=ir IR_DIR=$(VIEWS)/ir VIEW_SPEF=$(VIEWS)/$(TOP)_SS.spef ACTIVITY_FILE=$(ACTIVITY) \
+		ACTIVITY_WINDOW=$(ACTIVITY:.saif=.json) $(VIEW_SESSION) > $(VIEWS)/ir.log 2>&1 \
 		|| { tail -20 $(VIEWS)/ir.log; exit 1; }
 	$(PYTHON) flow/ir_view.py report --dir $(VIEWS)/ir --sources signoff/ir_sources.toml \
 		--limits signoff/$(TOP).limits.toml --liberty $(TYPICAL_LIBERTY) --def-file $(RESULTS)/6_final.def \
-		--output $(VIEWS)/ir_summary.txt
+		--activity $(ACTIVITY:.saif=.json) --output $(VIEWS)/ir_summary.txt
 	@# The text views must rebuild byte for byte, so they name no path.
 	@if grep -lE '(/var/|/opt/|/work/|/tmp/|/home/|/root/)' $(addprefix $(VIEWS)/,$(TEXT_VIEWS)); then \
 		echo "views: FAIL, the views above name an absolute path"; exit 1; fi

@@ -13,7 +13,11 @@ Views
 -----
 
 ``make views`` writes every view from the routed database of ``make final`` into
-``build/flow/views/`` and takes about three and a half minutes on four threads. The
+``build/flow/views/``. The IR-drop view needs the switching activity of the workload
+on the routed netlist, which ``make activity`` records in ``build/flow/activity/``
+with two gate-level runs of the testbench. Those runs take 30 to 45 minutes on two or
+three threads, and they rerun only when the routed layout, the RTL or the testbench changes.
+The other views take about two minutes on three threads. The
 small text views are committed under ``views/``. ``make update-views`` copies them
 there from a fresh build, and sign-off fails where a committed view differs from the
 one just built. Each committed view begins with a line that names ``make views`` as
@@ -51,7 +55,8 @@ gives the same files.
      - yes
    * - ``ir_summary.txt``
      - static drop of each rail, with the feed, power and activity it assumes
-     - the router's grid analysis and ``flow/ir_view.py``
+     - the router's grid analysis and ``flow/ir_view.py``, from the simulated
+       workload
      - yes
    * - ``ir/VDD.png``, ``ir/VSS.png`` (in ``build/flow/views/``)
      - drop map of each rail, from none (blue) to the rail's worst (red)
@@ -231,8 +236,13 @@ grid above M9. M8 and M9 inside the outline carry only the block's grid.
 The block's static drop is analysed with each rail fed at the points listed in
 ``signoff/ir_sources.toml``. These stand for the chip grid's bumps above the block,
 each joined through its pad to the M9 straps under it. ``ir_summary.txt`` gives each
-rail's worst drop under that feed, with the power and activity it assumes, and
-sign-off reports the drop at the power of its functional workload.
+rail's worst drop under that feed at the power of the workload's shared-carrier
+traffic. The activity comes from the testbench's ``workload`` run on the routed
+netlist, simulated without cell delays, between the times that the run prints as
+``load_start_ns`` and ``load_end_ns``. The summary states the run, the window, the
+power and the bump feed. Sign-off reports the drop at the power of the same run, but
+its configuration sets no window, so it averages the whole run with the boot and the
+idle cycles, and its power is lower than the summary's.
 
 The specification's limit is 3% of the supply on each rail, and the drops of the
 levels add. The block's drop is measured from its own M9 pins, so your grid must
@@ -246,8 +256,10 @@ VSS          to be filled        to be filled        to be filled
 ===========  ==================  ==================  ====================
 
 The SRAM's Liberty view does not carry its power at full access, so each of the
-eighteen SRAMs is assumed to draw 4 mW, 72 mW for the block. Use the same figure for the four
-instances in your own analysis. Because of that assumption every power and drop figure
+eighteen SRAMs is given an assumed 4 mW on top of the power that its model computes,
+72 mW for the block, as sign-off does. The model itself gives each SRAM about 3.1 mW,
+nearly all of it on the clock pin. Use the same figures for the four instances in your
+own analysis. Because of that assumption every power and drop figure
 of the block is an estimate.
 
 Four instances
@@ -274,8 +286,13 @@ The following rests on an estimate or was not checked on the block:
 - The SRAM cells in the GDS are empty, so DRC and LVS saw the SRAMs as black boxes.
 - The timing models leave out the exceptions between ``clk`` and ``pclk`` that name an
   end point, so they can be tighter than the block.
-- ``ir_summary.txt`` takes the router's default activity, not the functional workload
-  that sign-off simulates, so its power and drop differ from sign-off's.
+- The activity of ``ir_summary.txt`` comes from a simulation without cell delays, so
+  glitch power is left out. The simulation runs in four states. Time in an unknown
+  state counts as neither level, and a change through it (0, unknown, 1) counts as no
+  transition. In the run of this layout 13% of the nets'
+  time in the window was unknown. Most of those nets were unknown for about 3 us and
+  known for the rest of the window, and 2.9% of all nets stayed unknown throughout.
+  Sign-off simulates in two states, so its activity has no unknown time.
 - Both SPEF files come from one extraction, and sign-off extracts afresh with its own
   engine, so its figures can differ slightly from a top-level run on these files.
 - No capture mode is timed, and no test pattern has been generated.

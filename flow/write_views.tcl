@@ -82,16 +82,56 @@ switch -- $step {
         set ::clock_tree_built 1
         read_sdc $::env(SDC_FILE)
         set ir_dir $::env(IR_DIR)
+
+        # Take the activity of the workload's simulation
+        # The power falls back on the default activity for every pin that the
+        # record misses, so a record that covers less than sign-off's 95% of
+        # the pins fails the view.
+        set handle [open $::env(ACTIVITY_WINDOW)]
+        set window [read $handle]
+        close $handle
+        if {![regexp {"scope": "([^"]+)"} $window - scope]} {
+            error "write_views.tcl: $::env(ACTIVITY_WINDOW) names no scope"
+        }
+        read_saif -scope $scope $::env(ACTIVITY_FILE)
+        report_activity_annotation > $ir_dir/annotation.txt
+        set handle [open $ir_dir/annotation.txt]
+        set annotation [read $handle]
+        close $handle
+        set counted 0
+        set missed 0
+        foreach {- source pins} [regexp -all -line -inline {^(\w+)\s+(\d+)$} $annotation] {
+            if {$source eq "unannotated"} {
+                set missed $pins
+            } else {
+                incr counted $pins
+            }
+        }
+        if {$counted == 0 || $counted < 0.95 * ($counted + $missed)} {
+            error "write_views.tcl: the activity covers $counted pins and misses $missed, under 95%"
+        }
+        puts [format "ir: activity of %d pins read, %d (%.2f%%) without" $counted $missed [expr {100.0 * $missed / ($counted + $missed)}]]
         report_power -digits 4 -format json > $ir_dir/power.json
         set srams [get_cells -filter "ref_name == fakeram_256x64" *]
-        report_power -instances $srams -digits 4 -format json > $ir_dir/srams.json
+        report_power -instances $srams -digits 6 -format json > $ir_dir/srams.json
 
-        # Give each SRAM its assumed power, which its model does not carry
+        # Add the assumed access power to each SRAM
+        # The SRAM model carries its clock and pin energies but not a full
+        # access, so each SRAM draws its computed power plus the assumed one,
+        # as in sign-off.
         source $ir_dir/feed.tcl
-        foreach sram $srams {
-            set_pdnsim_inst_power -inst [get_full_name $sram] -power [expr {$sram_mw * 1e-3}]
+        set handle [open $ir_dir/srams.json]
+        set report [read $handle]
+        close $handle
+        set count 0
+        foreach {- name watts} [regexp -all -inline {"name": "([^"]+)",[^\}]*"total": ([-+.0-9eE]+)} $report] {
+            set_pdnsim_inst_power -inst $name -power [expr {$watts + $sram_mw * 1e-3}]
+            incr count
         }
-        puts "ir: [llength $srams] SRAMs at $sram_mw mW each"
+        if {$count != [llength $srams]} {
+            error "write_views.tcl: [llength $srams] SRAMs, $count read back from srams.json"
+        }
+        puts "ir: $count SRAMs at their computed power plus $sram_mw mW each"
 
         # Solve each rail from its bump feed
         foreach net {VDD VSS} {
