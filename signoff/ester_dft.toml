@@ -93,9 +93,13 @@ reason = "a domain's reset state is a level that changes only through its own sy
 # the block's M9 straps (VDD and VSS alternate at a 10 um pitch). They are set
 # once the outline is fixed at RTL freeze; until then each supply is fed over
 # its whole M9 pins, which reads low.
+# Power is taken over the shared-carrier traffic of the workload, which the
+# testbench marks, and not over its boot and idle time.
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 # sources.VDD = [["M9", X, Y], ...]
 # sources.VSS = [["M9", X, Y], ...]
 
