@@ -111,9 +111,9 @@ by their plusargs (``test=lengths`` and so on).
      - Port registers are clocked from ungated branches within 30 ps of the mean
        arrival.
      - sign-off's port budgets and clocks checks in ``func`` (first sign-off run:
-       29.3 ps; clean-checkout run: 44.6 ps, within sign-off's 45.2 ps but over the
-       30 ps of this fix) and
-       ``scripts/clock_tree.tcl``
+       29.3 ps; clean-checkout run: 44.6 ps, over the 30 ps of this fix; release
+       run, after R21: 22.7 ps) and ``scripts/clock_tree.tcl``, which fails outside
+       30 ps
    * - R13
      - A single symbol of value 1 at position 1, precoded by the 3GPP formula, came out
        at position 11 with a forward DFT, and every output but 0 and N/2 was reversed.

@@ -6,8 +6,8 @@ Integration notes
 instances of it. These notes tell you how to place, clock, power, reset and test
 each instance, and which views to take.
 
-Figures marked as from the sign-off run of commit 40a67f9 come from ``make signoff``
-on a clean checkout of that commit. The release run will renew them.
+Every figure here comes from the release run, ``make signoff`` on a clean checkout
+of commit 1977068, and its views.
 
 Views
 -----
@@ -15,9 +15,9 @@ Views
 ``make views`` writes every view from the routed database of ``make final`` into
 ``build/flow/views/``. The IR-drop view needs the switching activity of the workload
 on the routed netlist, which ``make activity`` records in ``build/flow/activity/``
-with two gate-level runs of the testbench. Those runs take 30 to 45 minutes on two or
-three threads, and they rerun only when the routed layout, the RTL or the testbench changes.
-The other views take about two minutes on three threads. The
+with two gate-level runs of the testbench side by side. They took 21 minutes on eight
+threads in the release run, and they rerun only when the routed layout, the RTL or the
+testbench changes. The other views take about two minutes. The
 small text views are committed under ``views/``. ``make update-views`` copies them
 there from a fresh build, and sign-off fails where a committed view differs from the
 one just built. Each committed view begins with a line that names ``make views`` as
@@ -100,7 +100,9 @@ Pins
 The ports are sorted by name onto their edges, with bus bits in index order. The
 stream pins are centred on the core's mid-height. The APB pins pass between the SRAMs
 of the north row, and the clock, reset and scan pins between those of the south row,
-in the gap west of each twiddle bank. Every pin is 0.024 um wide and reaches 0.084 um
+in the gap west of each twiddle bank. The bank trace pins stand on the north edge over
+the twiddle bank T0, and their wires cross it on M5. They serve the testbench, which
+times every bank access from them, and you can leave them open. Every pin is 0.024 um wide and reaches 0.084 um
 into the block. ``pins.csv`` gives each pin's centre.
 
 =====  ==========================================  =====  ========  ===================
@@ -109,13 +111,13 @@ Edge   Ports                                       Layer  Pitch     Span (um)
 West   ``s_axis_*`` (39 pins)                      M4     0.192 um  y 96.252 to 103.548
 East   ``m_axis_*`` (44 pins)                      M4     0.192 um  y 95.772 to 104.028
 North  ``apb_*`` (81 pins)                         M5     0.144 um  x 131.436 to 142.956
+North  ``trace_*`` (38 pins)                       M5     0.144 um  x 149.868 to 155.196
 South  ``scan_in``, ``scan_en``, ``rst_n``,        M5     0.144 um  x 134.508 to 139.836
        ``clk``, ``pclk``, ``presetn``,
        ``scan_mode``, ``scan_out`` (38 pins)
 =====  ==========================================  =====  ========  ===================
 
-The spans are from the sign-off run of commit 40a67f9. A port added later moves the
-pins of its edge, so take the positions from ``pins.csv`` of the release run.
+``pins.csv`` gives the position of every pin.
 
 Clocks
 ------
@@ -127,12 +129,16 @@ at the block's registers, so that is the latency your own tree must allow for.
 ==========================================  ========  ========  ========
 Figure                                      SS        TT        FF
 ==========================================  ========  ========  ========
-``clk`` mean arrival at the registers       246.4 ps  186.4 ps  152.9 ps
-``pclk`` mean arrival at the registers      123.9 ps  93.1 ps   75.5 ps
+``clk`` mean arrival at the registers       241.7 ps  182.8 ps  150.1 ps
+``pclk`` mean arrival at the registers      141.2 ps  106.9 ps  87.5 ps
 ==========================================  ========  ========  ========
 
-In the same run the ``clk`` skew over the block's registers was 58.7 ps and the
-block's own port registers lay within 44.6 ps of the mean arrival. Clock your own
+The mean arrivals are sign-off's, with its parasitics and derates. With the flow's
+parasitics and no derates the ``clk`` skew over the block's registers was 84.0 ps at
+SS, most of it the request registers of the banks whose SRAM clocks could not be taken
+early enough and whose registers are clocked later instead (see the specification,
+section SRAM clocks). The block's own port registers lay within 22.7 ps of the mean
+arrival at SS in sign-off. Clock your own
 stream registers at the block's mean arrival, that is, at your arrival at the
 block's ``clk`` pin plus the figure above. On an input, a register of yours clocked
 later than that loses the difference from the port's external delay, and one clocked
@@ -158,6 +164,7 @@ Ports                                                           Clock   Max dela
 ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[14:0]``,       clk     452.1 ps   425 ps
 ``scan_out[14:0]``
 ``presetn``, ``scan_in[15]``, ``scan_out[15]``                  pclk    5 ns       4,973 ps
+``trace_*`` (outputs)                                           clk     452.1 ps   425 ps
 ==============================================================  ======  =========  ========
 
 In ``shift`` both clocks run at 10 ns, and every port is budgeted at half of its
@@ -167,8 +174,8 @@ output carries 10 fF. ``clk`` and ``pclk`` are asynchronous. Every path between 
 inside the block ends on a synchronizer or on data that a handshake holds stable, and
 is bounded at one core period without clock latency.
 
-In the sign-off run of commit 40a67f9 the worst setup slack was +14.5 ps in ``func`` at
-SS and the worst hold slack +13.0 ps at FF.
+In the release run the worst setup slack was +11.2 ps in ``func`` at SS and the worst
+hold slack +9.7 ps at FF.
 
 Resets
 ------
@@ -207,11 +214,11 @@ chain runs from ``scan_in[i]`` to ``scan_out[i]``.
 =======  ======  =========================
 Chains   Clock   Length in the run
 =======  ======  =========================
-0 to 14  clk     915 or 916 flip-flops
+0 to 14  clk     917 or 918 flip-flops
 15       pclk    78 flip-flops
 =======  ======  =========================
 
-The lengths are from the sign-off run of commit 40a67f9. The scan flip-flop SDFH has
+The scan flip-flop SDFH has
 QN only, so every stage inverts, and the chains also pass some inverters. The polarity
 at each ``scan_out`` therefore differs from chain to chain. ``scan_chains.tsv`` gives
 it for every chain in its header and for every flip-flop in its rows.
@@ -227,10 +234,10 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 1.6 um wide, with one VDD and one VSS strap
-in every 10 um of the block's width. In the sign-off run of commit 40a67f9 there were
-thirty of each, from y 2.151 to 197.649 um, with the VDD straps centred at x = 7.86 um
-plus multiples of 10 um and the VSS straps at 4.66 um plus multiples of 10 um. Take
-the positions of the release run from the abstract. Connect the straps from your own
+in every 10 um of the block's width. In the release run there were
+29 of each, from y 2.151 to 197.649 um, with the VDD straps centred at x = 7.86 um
+plus multiples of 10 um and the VSS straps at 4.66 um plus multiples of 10 um. The
+abstract gives them. Connect the straps from your own
 grid above M9. M8 and M9 inside the outline carry only the block's grid.
 
 The block's static drop is analysed with each rail fed at the points listed in
@@ -240,9 +247,9 @@ rail's worst drop under that feed at the power of the workload's shared-carrier
 traffic. The activity comes from the testbench's ``workload`` run on the routed
 netlist, simulated without cell delays, between the times that the run prints as
 ``load_start_ns`` and ``load_end_ns``. The summary states the run, the window, the
-power and the bump feed. Sign-off reports the drop at the power of the same run, but
-its configuration sets no window, so it averages the whole run with the boot and the
-idle cycles, and its power is lower than the summary's.
+power and the bump feed. Sign-off analyses the drop over the same window of the same
+run, but with its own simulation in two states and its own extraction, so its figures
+differ slightly from the summary's. The table gives sign-off's.
 
 The specification's limit is 3% of the supply on each rail, and the drops of the
 levels add. The block's drop is measured from its own M9 pins, so your grid must
@@ -251,8 +258,8 @@ deliver each rail to those pins within 3% less the block's figure.
 ===========  ==================  ==================  ====================
 Rail         Bump feed           Block's worst drop  Left to the chip grid
 ===========  ==================  ==================  ====================
-VDD          to be filled        to be filled        to be filled
-VSS          to be filled        to be filled        to be filled
+VDD          24 bumps, 50 um     1.73% (12.1 mV)     1.0% (block at 2.0%)
+VSS          24 bumps, 50 um     1.83% (12.8 mV)     1.0% (block at 2.0%)
 ===========  ==================  ==================  ====================
 
 The SRAM's Liberty view does not carry its power at full access, so each of the

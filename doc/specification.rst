@@ -662,11 +662,11 @@ index. The table gives the spans of the latest layout run.
 =====  ==================================================  =====  ========  =========================
 Edge   Ports                                               Layer  Pitch     Span in the latest run
 =====  ==================================================  =====  ========  =========================
-West   ``s_axis_*`` (39 pins)                              M4     0.192 um  y 94.092 to 101.388 um
-East   ``m_axis_*`` (44 pins)                              M4     0.192 um  y 93.612 to 101.868 um
-North  ``apb_*`` (81 pins)                                 M5     0.144 um  x 127.404 to 138.924 um
+West   ``s_axis_*`` (39 pins)                              M4     0.192 um  y 96.252 to 103.548 um
+East   ``m_axis_*`` (44 pins)                              M4     0.192 um  y 95.772 to 104.028 um
+North  ``apb_*`` (81 pins)                                 M5     0.144 um  x 131.436 to 142.956 um
 North  ``trace_*`` (38 pins)                               M5     0.144 um  x 149.868 to 155.196 um
-South  ``scan_in``, then ``scan_en``, ``rst_n``, ``clk``,  M5     0.144 um  x 130.524 to 135.852 um
+South  ``scan_in``, then ``scan_en``, ``rst_n``, ``clk``,  M5     0.144 um  x 134.508 to 139.836 um
        ``pclk``, ``presetn``, ``scan_mode``, then
        ``scan_out`` (38 pins)
 =====  ==================================================  =====  ========  =========================
@@ -838,8 +838,9 @@ Static IR drop
 
 The specification's limit is 3% per rail, 21 mV at the 0.7 V typical supply at which the drop is analysed. The block is expected to
 draw about 150 mW. That figure was set for a core of 0.047 mm2, and the routed core is
-0.054 mm2. Each SRAM is assumed to draw 4 mW at full access, because its model carries
-no power. The grid was sized from the drop that the flow reports after routing, at
+0.054 mm2. Each SRAM is assumed to draw 4 mW at full access on top of its model's power,
+because the model carries only its clock and pin energies (about 3.1 mW in the
+workload). The grid was sized from the drop that the flow reports after routing, at
 the slow corner, with the flow's default activity and with the SRAMs drawing nothing.
 
 =============================================  ====================  =======  ==================  ==================
@@ -869,14 +870,14 @@ writes the points from the routed DEF into ``signoff/ir_sources.toml``.
 =====  ==========  ===========  ==========================  ==========================
 Rail   Bumps       Feed points  Worst drop, sign-off        Place
 =====  ==========  ===========  ==========================  ==========================
-VDD    24 (6 x 4)  144          11.7 mV (1.68%)             SRAM pins of D5, north row
-VSS    24 (6 x 4)  144          12.6 mV (1.80%)             SRAM pins of D13, south row
+VDD    24 (6 x 4)  144          12.1 mV (1.73%)             SRAM pins of D5, north row
+VSS    24 (6 x 4)  144          12.8 mV (1.83%)             SRAM pins of D13, south row
 =====  ==========  ===========  ==========================  ==========================
 
 The drops of the block and of the chip grid above it add, so the 3% per rail is split
-between them. The block takes 2.0%, its worst rail with this feed (1.80%) rounded up.
+between them. The block takes 2.0%, its worst rail with this feed (1.83%) rounded up.
 The chip grid, from the supply to the bumps, may then drop 1.0% on each rail. The
-power (156.0 mW in sign-off's workload) rests on the SRAM's typical-only model with
+power (171.7 mW over the shared-carrier traffic of sign-off's workload) rests on the SRAM's typical-only model with
 4 mW in each SRAM, so the block's figures are estimates. The worst points lie at the
 SRAMs, where each SRAM's assumed power enters the grid.
 

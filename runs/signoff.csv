@@ -3,18 +3,22 @@ ester_dft,bench_cycles_3240,5923
 ester_dft,bench_lanes,4
 ester_dft,bench_load_end_ns,81158.9
 ester_dft,bench_load_start_ns,54000
+ester_dft,bench_read_latency,4
+ester_dft,bench_read_latency_spread,0
 ester_dft,bench_symbol_cycles,5852
-ester_dft,cell_area_um2,12302.8
+ester_dft,bench_write_latency,3
+ester_dft,bench_write_latency_spread,0
+ester_dft,cell_area_um2,12361.6
 ester_dft,core_area_um2,56421.4
 ester_dft,die_area_um2,58531.4
 ester_dft,excepted_endpoints,316
 ester_dft,exceptions,8
-ester_dft,hold_slack_ns,0.012995
+ester_dft,hold_slack_ns,0.009697
 ester_dft,max_delays_ns,0.9042
 ester_dft,period_ns,0.9042
-ester_dft,power_mw,156.047
-ester_dft,setup_slack_ns,0.014511
-ester_dft,synth_cells,73301
-ester_dft,timed_endpoints,58102
+ester_dft,power_mw,171.69
+ester_dft,setup_slack_ns,0.011192
+ester_dft,synth_cells,74907
+ester_dft,timed_endpoints,58330
 ester_dft,transform_3240_cycles_at_4_lanes,5923
-ester_dft,wire_length_um,770189
+ester_dft,wire_length_um,791044
