@@ -84,3 +84,11 @@ run is in this folder.
      - n/a
      - 0
      - 12,362
+   * - Release 1.0 (08), clean checkout
+     - full sign-off and own checks, recorded; release run
+     - +11.2
+     - 0
+     - +9.7
+     - 58 edges, none short
+     - 0
+     - 12,362 (44.7% with macros)
