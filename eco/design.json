@@ -1,0 +1,101 @@
+{
+  "top": "ester_dft",
+  "files": [
+    "build/eco/src/rtl/ester_dft_pkg.sv",
+    "build/eco/src/rtl/bit_sync.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/sram_bank.sv",
+    "build/eco/src/rtl/input_port.sv",
+    "build/eco/src/rtl/output_port.sv",
+    "build/eco/src/rtl/fill_controller.sv",
+    "build/eco/src/rtl/drain_controller.sv",
+    "build/eco/src/rtl/set_manager.sv",
+    "build/eco/src/rtl/core_registers.sv",
+    "build/eco/src/rtl/apb_slave.sv",
+    "build/eco/src/rtl/kernel_modular_adder.sv",
+    "build/eco/src/rtl/kernel_address_generator.sv",
+    "build/eco/src/rtl/kernel_butterfly_generator.sv",
+    "build/eco/src/rtl/kernel_slot_buffer.sv",
+    "build/eco/src/rtl/kernel_sequencer.sv",
+    "build/eco/src/rtl/crossbar.sv",
+    "build/eco/src/rtl/radix_engine.sv",
+    "build/eco/src/rtl/twiddle_tree.sv",
+    "build/eco/src/rtl/twiddle_rotator.sv",
+    "build/eco/src/rtl/lane_pair.sv",
+    "build/eco/src/rtl/twiddle_unit.sv",
+    "build/eco/src/rtl/ester_dft.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ester_dft_tb",
+    "files": [
+      "build/eco/src/tb/bench_log.sv",
+      "build/eco/src/tb/case_files.sv",
+      "build/eco/src/tb/user_record.sv",
+      "build/eco/src/tb/apb_bus.sv",
+      "build/eco/src/tb/apb_master.sv",
+      "build/eco/src/tb/bank_monitor.sv",
+      "build/eco/src/tb/ester_dft_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=lengths",
+      "+test=multi_user",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ester_dft_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/ester_dft.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "transform_3240_cycles_at_4_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
