@@ -1,9 +1,11 @@
 Ester-DFT interface
 ===================
 
-This document gives what you see at the ports and registers of ``ester_dft``. The
-transform itself, its arithmetic and the memory organisation are in the
-specification.
+This document gives what you see at the ports and registers of ``ester_dft``,
+release 1.1. The transform itself, its arithmetic and the memory organisation are in
+the specification. Release 1.1 corrects four faults of release 1.0, which the
+section Errata of release 1.0 lists. Its ports, pins and registers are those of
+release 1.0.
 
 Ports
 -----
@@ -33,14 +35,14 @@ Port                     Dir   Width  Edge   Function
 ``apb_prdata``           out   32     north  APB read data
 ``apb_pready``           out   1      north  APB ready
 ``apb_pslverr``          out   1      north  APB error
-``trace_read_issue``     out   2      none   bit p: a read of pair p left its address register
-``trace_read_bank``      out   8      none   bits 4p+3:4p: bank of that read, else 0
-``trace_read_return``    out   2      none   bit p: the kernel input register of pair p held a
+``trace_read_issue``     out   2      north  bit p: a read of pair p left its address register
+``trace_read_bank``      out   8      north  bits 4p+3:4p: bank of that read, else 0
+``trace_read_return``    out   2      north  bit p: the kernel input register of pair p held a
                                              read word
-``trace_write_issue``    out   2      none   bit p: the kernel output register of pair p held a
+``trace_write_issue``    out   2      north  bit p: the kernel output register of pair p held a
                                              word for a bank
-``trace_write_bank``     out   8      none   bits 4p+3:4p: bank of that write, else 0
-``trace_bank_write``     out   16     none   bit b: the SRAM of bank Db had chip enable and
+``trace_write_bank``     out   8      north  bits 4p+3:4p: bank of that write, else 0
+``trace_bank_write``     out   16     north  bit b: the SRAM of bank Db had chip enable and
                                              write enable at its pins
 ``scan_en``              in    1      south  scan shift enable, 0 in functional mode
 ``scan_mode``            in    1      south  test mode, 0 in functional mode
@@ -57,7 +59,7 @@ stage for every bit, and all of them are 0 during a core reset. A bank number is
 data bank's index (0 for D0 to 15 for D15), with the set in bit 3 and the bank within
 the set in bits 2:0. ``trace_bank_write`` also shows the fill writes, on the banks of
 the idle set. The specification gives the latency in these terms, in section
-Pipelines. The trace ports have no edge in the floorplan yet.
+Pipelines. The trace pins stand on the north edge, beside the APB pins.
 
 Registers
 ---------
@@ -145,12 +147,23 @@ APB timing
 ~~~~~~~~~~
 
 Every access crosses into the core clock, so PREADY rises a few ``pclk`` cycles
-after the access phase starts. While the core is in reset, an access that has not
-yet started its crossing ends at once with PSLVERR. An access whose crossing has
-started always completes: the core answers it after its reset ends. The APB side
-learns of the end of a core reset through its own two-flop synchronizer, so an
-access in the first two ``pclk`` cycles after the core's release can still end with
-PSLVERR.
+after the access phase starts. The core carries out each access exactly once or
+refuses it, and a core reset never repeats one:
+
+- An access that starts while the core is in reset ends at once with PSLVERR, reads
+  0 and changes nothing. This holds from the first ``pclk`` cycle after an APB reset
+  too.
+- An access that the core carried out before its reset began keeps its effect and
+  ends with its own response (OKAY with the value read, or the PSLVERR of its own
+  refusal), even where PREADY comes after the reset began.
+- An access whose crossing had started, but which the core had not yet carried out
+  when its reset began, is refused: it ends with PSLVERR, reads 0 and changes
+  nothing. It ends while the core is still in reset.
+
+A twiddle word that an access wrote before a core reset is in the bank after the
+reset. The APB side learns of the end of a core reset through its own two-flop
+synchronizer, so an access in the first two ``pclk`` cycles after the core's release
+can still end with PSLVERR.
 
 Operation
 ---------
@@ -209,19 +222,68 @@ A core reset (``rst_n`` low) alone:
   offered while that logic is in reset;
 - empties the descriptor queue and the three tables and stops the kernel, the fill and
   the drain, so every user in the block is lost;
-- clears ERROR, the counters and ``TW_ADDR``, and keeps the SRAM contents, so the
-  twiddle tables need no reload;
-- leaves the APB side running. An access that starts while the core is in reset ends
-  with PSLVERR. One whose crossing had started completes after the reset ends.
+- clears ERROR, the counters, ``TW_ADDR`` and ``TW_LOW``, and keeps the SRAM
+  contents, so the twiddle tables need no reload;
+- leaves the APB side running. Each access in flight ends as section APB timing
+  states: carried out once with its own response, or refused with PSLVERR and no
+  effect. An access that starts while the core is in reset ends at once with PSLVERR.
 
 After a core reset the input drops beats until one carries the tag of the descriptor at
 the head of the queue (ERROR bit 6, ``DROPPED``), so the rest of an interrupted user is
 never taken as the next user.
 
 An APB reset (``presetn`` low) alone ends the access in progress on the APB side and
-leaves the core running. The core ignores requests while the APB side is in reset, so
-no access is carried out twice. Descriptors already pushed stay queued.
+leaves the core running. That access may have been carried out before the reset, or
+not at all, but never after it: the request to the core falls one ``pclk`` cycle
+before the core takes requests again. The core ignores requests while the APB side
+is in reset, so no access is carried out twice. Descriptors already pushed stay
+queued.
 
 The reset synchronizers take three ``clk`` (or ``pclk``) cycles to assert and to
 release. The first access after a reset ends can come in the first cycle after the
 synchronized reset is released.
+
+Errata of release 1.0
+---------------------
+
+Release 1.0 has the faults below. Release 1.1 corrects each of them by an ECO on the
+routed block of release 1.0, with the same ports, pins, outline and registers. No
+other behaviour changed, and the input rate of well-formed traffic is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Erratum
+     - Condition
+     - Effect in release 1.0
+     - Workaround in release 1.0
+   * - E1
+     - A user sends beats past N without TLAST while the next user cannot open (its
+       set is closed, or no descriptor is queued), and the next beats follow back to
+       back.
+     - ``s_axis_tready`` falls a cycle late, and a beat overwrites the oldest one in
+       the input buffer. The next user's first samples are wrong, so are all its
+       outputs, and a user of the next symbol can be wrong too.
+     - Never send more than N beats for a user.
+   * - E2
+     - An access starts in the first ``pclk`` cycles after an APB reset while the core
+       is still in reset.
+     - The access waits for the end of the core reset instead of ending at once with
+       PSLVERR, so the bus hangs as long as the core reset lasts.
+     - Wait at least three ``pclk`` cycles after the APB reset ends.
+   * - E3
+     - A core reset begins while an access that the core has carried out waits for its
+       PREADY.
+     - The core carries the access out again after its reset: a ``TW_HIGH`` write is
+       repeated to T0 word 0 with ``TW_LOW`` cleared, and a read can end OKAY with 0.
+       The access ends OKAY either way.
+     - Make no APB access while the core may be reset, and reload the twiddle tables
+       after a core reset that an access may have met.
+   * - E4
+     - A one-cycle APB reset cuts an access whose request has reached the core but
+       not yet been carried out.
+     - The request and the APB reset state are released on one ``pclk`` edge, so the
+       core can carry the access out after the APB reset ends. Simulation does not
+       show it, since it rests on the two synchronizers resolving a cycle apart.
+     - Hold ``presetn`` low for at least two ``pclk`` cycles.

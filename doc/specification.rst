@@ -9,6 +9,12 @@ banks and two twiddle banks of 256 x 64 bits (``fakeram_256x64``). The accelerat
 carries four instances, and each instance serves up to six 100 MHz carriers at full
 allocation.
 
+This specification describes release 1.1, which corrects four faults of release 1.0
+in the input buffer and the APB crossing (the interface description, section Errata of
+release 1.0). Release 1.1 is an ECO on the routed block of release 1.0, so the
+floorplan and the figures of the layout sections below are those of release 1.0
+unless a section says otherwise.
+
 The reference for the index maps is the paper on mixed-radix variable-point DFT for
 TD-LTE uplink transform precoding, sections on the Good-Thomas algorithm and on the
 address generation. This specification replaces its ROM index tables with modular
@@ -372,6 +378,15 @@ The fill writes exactly N samples for every user:
 Each of these cases sets a sticky error bit and counts in a status counter, so a
 malformed user never shifts the users after it.
 
+The input port registers every input and holds up to two beats in a buffer behind
+those registers, so the fill can stop taking beats at any cycle. Because
+``s_axis_tready`` comes from a register, two more beats can arrive after the fill
+stops: one on the edge that ends the current cycle and one on the next. Ready stays
+high only while the buffer, the port register and the first of those beats, less
+the beat that the fill takes in this cycle, come to at most one, so the buffer never
+holds more than its two entries. A fill that takes a beat in every cycle keeps that
+count at one and the input at one beat per cycle.
+
 Clocks, resets and modes
 ------------------------
 
@@ -386,6 +401,23 @@ Clock      Period                      Source        Use
 The clocks are asynchronous. An APB access crosses into the core through one
 four-phase request and acknowledge handshake with two-flop synchronizers. The APB
 slave holds PREADY low until the core acknowledges.
+
+The handshake runs through a reset of either side, so that each access has exactly
+one outcome:
+
+- The core's side of the handshake (the request's synchronizer, the acknowledge and
+  the response) is not cleared by the core reset. The core carries an access out in
+  its executing cycle only while its port reset is low. The logic reset then comes
+  two cycles later at the earliest, so the effect lands in full (a twiddle word
+  reaches the SRAM's pins, a descriptor reaches the queue), and the response stays
+  until the APB side has taken it.
+- While the core's port reset is high, the core refuses every access that reaches it
+  with PSLVERR and read data 0, and carries none out.
+- The APB side's copy of the core reset state is not cleared by the APB reset, so an
+  access right after an APB reset sees a core in reset and ends at once.
+- The APB request is cleared by the APB port reset, one ``pclk`` cycle before the
+  core's copy of the APB reset state is released, so the core never carries out
+  after an APB reset an access that the reset ended.
 
 Each reset (``rst_n`` for the core, ``presetn`` for APB) is synchronized on both
 edges to its clock by three flip-flops. The port handshake registers are reset from
