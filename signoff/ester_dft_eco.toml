@@ -147,3 +147,23 @@ built = "build/eco/views/ir_summary.txt"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are word aligned and the interface ignores their two low bits"
+
+# ECO size. The patch, as the ECO script counted it before placement, adds
+# 251 cells, removes 268 and changes the pins of 862 nets. The bounds allow
+# half as many cells again for the repair of what the patch breaks, and the
+# router twice the changed nets. No start cell may move.
+[[goal]]
+figure = "cells_added"
+max = 380
+
+[[goal]]
+figure = "cells_removed"
+max = 268
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1724
