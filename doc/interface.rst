@@ -160,8 +160,9 @@ refuses it, and a core reset never repeats one:
   when its reset began, is refused: it ends with PSLVERR, reads 0 and changes
   nothing. It ends while the core is still in reset.
 
-A twiddle word that an access wrote before a core reset is in the bank after the
-reset. The APB side learns of the end of a core reset through its own two-flop
+A core reset keeps ``TW_ADDR`` and ``TW_LOW``, so a ``TW_HIGH`` write that a core reset
+meets writes the word that you addressed, before or after the reset, or nothing. The
+APB side learns of the end of a core reset through its own two-flop
 synchronizer, so an access in the first two ``pclk`` cycles after the core's release
 can still end with PSLVERR.
 
@@ -222,8 +223,8 @@ A core reset (``rst_n`` low) alone:
   offered while that logic is in reset;
 - empties the descriptor queue and the three tables and stops the kernel, the fill and
   the drain, so every user in the block is lost;
-- clears ERROR, the counters, ``TW_ADDR`` and ``TW_LOW``, and keeps the SRAM
-  contents, so the twiddle tables need no reload;
+- clears ERROR and the counters, and keeps ``TW_ADDR``, ``TW_LOW`` and the SRAM
+  contents, so the twiddle tables need no reload and a load in progress can go on;
 - leaves the APB side running. Each access in flight ends as section APB timing
   states: carried out once with its own response, or refused with PSLVERR and no
   effect. An access that starts while the core is in reset ends at once with PSLVERR.
@@ -232,8 +233,8 @@ After a core reset the input drops beats until one carries the tag of the descri
 the head of the queue (ERROR bit 6, ``DROPPED``), so the rest of an interrupted user is
 never taken as the next user.
 
-An APB reset (``presetn`` low) alone ends the access in progress on the APB side and
-leaves the core running. That access may have been carried out before the reset, or
+An APB reset (``presetn`` low) alone ends the access in progress on the APB side,
+clears ``TW_ADDR`` and ``TW_LOW``, and leaves the core running. That access may have been carried out before the reset, or
 not at all, but never after it: the request to the core falls one ``pclk`` cycle
 before the core takes requests again. The core ignores requests while the APB side
 is in reset, so no access is carried out twice. Descriptors already pushed stay
@@ -247,8 +248,11 @@ Errata of release 1.0
 ---------------------
 
 Release 1.0 has the faults below. Release 1.1 corrects each of them by an ECO on the
-routed block of release 1.0, with the same ports, pins, outline and registers. No
-other behaviour changed, and the input rate of well-formed traffic is the same.
+routed block of release 1.0, with the same ports, pins, outline and registers. To
+correct E3 in full, ``TW_ADDR`` and ``TW_LOW`` moved from the core reset to the APB
+reset, so a twiddle load in progress survives a core reset, and a ``TW_HIGH`` write
+that meets one never lands on T0 word 0. No other behaviour changed, and the input
+rate of well-formed traffic is the same.
 
 .. list-table::
    :header-rows: 1
@@ -274,12 +278,13 @@ other behaviour changed, and the input rate of well-formed traffic is the same.
      - Wait at least three ``pclk`` cycles after the APB reset ends.
    * - E3
      - A core reset begins while an access that the core has carried out waits for its
-       PREADY.
+       PREADY, or ends just before the access's request reaches the core.
      - The core carries the access out again after its reset: a ``TW_HIGH`` write is
        repeated to T0 word 0 with ``TW_LOW`` cleared, and a read can end OKAY with 0.
-       The access ends OKAY either way.
-     - Make no APB access while the core may be reset, and reload the twiddle tables
-       after a core reset that an access may have met.
+       A ``TW_HIGH`` write that reaches the core only after a short reset also lands
+       on T0 word 0. The access ends OKAY in every case.
+     - Make no APB access while the core may be reset, and after a core reset write
+       ``TW_ADDR`` again and reload the words from the one in progress.
    * - E4
      - A one-cycle APB reset cuts an access whose request has reached the core but
        not yet been carried out.

@@ -413,6 +413,9 @@ one outcome:
   until the APB side has taken it.
 - While the core's port reset is high, the core refuses every access that reaches it
   with PSLVERR and read data 0, and carries none out.
+- ``TW_ADDR`` and ``TW_LOW`` are cleared by the APB reset, as seen through its
+  synchronizer in the core, and kept through a core reset. A ``TW_HIGH`` write that
+  reaches the core after a short core reset then still writes the word addressed.
 - The APB side's copy of the core reset state is not cleared by the APB reset, so an
   access right after an APB reset sees a core in reset and ends at once.
 - The APB request is cleared by the APB port reset, one ``pclk`` cycle before the

@@ -70,7 +70,7 @@
    logic        held_write;
    logic [9:0]  held_address;
    logic [31:0] held_data;
-@@ -78,9 +80,11 @@
+@@ -78,31 +80,43 @@
    logic [8:0]  twiddle_address;
    logic [31:0] twiddle_low;
  
@@ -83,7 +83,12 @@
      .data_in  (request),
      .data_out (request_sync)
    );
-@@ -92,17 +96,27 @@
+ 
+   bit_sync u_apb_reset_sync (
+     .clk      (clk),
+-    .reset    (logic_reset),
++    .reset    (1'b0),
+     .data_in  (apb_port_reset),
      .data_out (apb_in_reset)
    );
  
@@ -154,7 +159,29 @@
  
    // descriptor fields
    logic [3:0]  field_tag;
-@@ -347,14 +360,15 @@
+@@ -241,8 +254,11 @@
+     end
+   end
+ 
++  // TW_ADDR and TW_LOW belong to the host's loading sequence, so the APB
++  // reset clears them and a core reset does not. A TW_HIGH that a core reset
++  // meets then still writes the word that the host addressed.
+   always_ff @(posedge clk) begin
+-    if (logic_reset)
++    if (apb_in_reset)
+       twiddle_address <= '0;
+     else if (write_twiddle_address)
+       twiddle_address <= held_data[8:0];
+@@ -251,7 +267,7 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (logic_reset)
++    if (apb_in_reset)
+       twiddle_low <= '0;
+     else if (write_twiddle_low)
+       twiddle_low <= held_data;
+@@ -347,14 +363,15 @@
      endcase
    end
  
