@@ -68,11 +68,15 @@
     ],
     "plusargs": [
       "+test=lengths",
+      "+test=every_length",
       "+test=multi_user",
       "+test=backpressure",
       "+test=errors",
+      "+test=late_tlast",
       "+test=core_reset",
+      "+test=access_reset",
       "+test=apb_reset",
+      "+test=apb_reset_sweep",
       "+test=reset_sweep",
       "+test=workload"
     ],
