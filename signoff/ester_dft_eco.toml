@@ -167,3 +167,17 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1724
+
+# The release 1.0 faults, each planted back into the patched copy, must fail
+# the run that was written for it.
+[[fault]]
+patch = "eco/faults/release_1_0_ready_limit.patch"
+fails = "bench:run/test=late_tlast"
+
+[[fault]]
+patch = "eco/faults/release_1_0_core_reset_copy.patch"
+fails = "bench:run/test=access_reset"
+
+[[fault]]
+patch = "eco/faults/release_1_0_core_handshake.patch"
+fails = "bench:run/test=access_reset"
