@@ -110,6 +110,103 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	grep -qE '^eco: (nothing to repair|wrote)' $(ECO_DIR)/eco.log
 
+# Functional ECO of release 1.1
+# The patched sources are built beside the release, which stays as it is.
+# The ECO copies the changed registers' cones from the patched netlist into
+# the released routed database and writes a layout variant of its own.
+ECO_WORK := build/eco
+ECO_SRC := $(ECO_WORK)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_SRC_INPUTS := $(sort $(shell git ls-files rtl tb tests) design.json $(ECO_PATCHES) flow/ir_activity.py scripts/cell_models.py)
+ECO_SYNTH_DIR := $(ECO_WORK)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_LAYOUT := $(ECO_WORK)/layout
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_VIEWS := $(ECO_WORK)/views
+ECO_ACTIVITY := $(ECO_WORK)/activity/workload.saif
+
+.PHONY: eco-src eco-synth eco-cones eco-layout eco-activity eco-views eco-update-views eco-timing-check eco-logic \
+	eco-frozen eco-update-frozen
+eco-src: $(ECO_SRC)/patched
+eco-synth: $(ECO_NETLIST) $(ECO_SYNTH_DIR)/cones.json
+eco-cones: $(ECO_SYNTH_DIR)/cones.json
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_WORK)/src.stamp: FORCE
+	$(call update_stamp,$(ECO_SRC_INPUTS),"patches $(ECO_PATCHES)")
+
+# The activity script and its cell models go with the sources, as they find
+# the testbench and the RTL beside themselves.
+$(ECO_SRC)/patched: $(ECO_WORK)/src.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/flow $(ECO_SRC)/scripts
+	cp -r rtl tb tests design.json $(ECO_SRC)/
+	cp flow/ir_activity.py $(ECO_SRC)/flow/
+	cp scripts/cell_models.py $(ECO_SRC)/scripts/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco-src: applying $$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .; then echo "eco-src: FAIL, rejected hunks above"; exit 1; fi
+	touch $@
+
+# Synthesis of the patched RTL, as the release runs it
+$(ECO_SYNTH_DIR)/inputs.stamp: FORCE $(ECO_SRC)/patched
+	$(call update_stamp,$(ECO_WORK)/src.stamp $(SDC) tools/synthesis.tcl tools/synthesize.sh flow/netlist_stats.py,"$(SYNTHESIS_VERSION)")
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.stamp
+	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints $@
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(PYTHON) -c 'import json; print("\n".join("$(ECO_SRC)/" + name for name in json.load(open("$(ECO_SRC)/design.json"))["files"]))' \
+		> $(ECO_SYNTH_DIR)/rtl.f
+	$(SYNTHESIZE) $(ECO_SYNTH_DIR)/rtl.f $(SDC) $(ECO_SYNTH_DIR) $(THREADS)
+	$(PYTHON) flow/netlist_stats.py --netlist $@ --liberty $(SLOW_LIBERTY) --json $(ECO_SYNTH_DIR)/stats.json
+
+# Registers whose next-state cone differs from the release netlist's
+$(ECO_SYNTH_DIR)/cones.json: $(ECO_NETLIST) $(NETLIST) eco/eco_cones.py
+	$(PYTHON) eco/eco_cones.py compare --old $(NETLIST) --new $(ECO_NETLIST) --liberty $(SLOW_LIBERTY) \
+		--patch eco/rtl.patch --work $(ECO_SYNTH_DIR)/cones --threads $(THREADS) --output $@
+
+# Layout ECO on the released routed database, which is read and never written.
+# Each step saves a database, and ECO_FROM names the step to start from.
+ECO_FROM ?= patch
+ECO_SESSION = RELEASE_DB=$(RESULTS)/6_final.odb ECO_DIR=$(ECO_LAYOUT) ECO_RESULTS=$(ECO_RESULTS) ECO_FROM=$(ECO_FROM) \
+	SDC_FILE=$(abspath $(SDC)) LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
+	ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) ECO_SPEF=$(RESULTS)/6_final.spef $(RUN_ROUTER) eco/functional_eco.tcl
+
+$(ECO_LAYOUT)/eco_patch.tcl: $(ECO_SYNTH_DIR)/cones.json $(RESULTS)/6_final.v eco/eco_cones.py
+	mkdir -p $(ECO_LAYOUT)
+	$(PYTHON) eco/eco_cones.py patch --new $(ECO_NETLIST) --liberty $(SLOW_LIBERTY) \
+		--cones $(ECO_SYNTH_DIR)/cones.json --layout $(RESULTS)/6_final.v --work $(ECO_LAYOUT)/matches --output $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_LAYOUT)/eco_patch.tcl eco/functional_eco.tcl
+	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS)
+	$(ECO_SESSION) 2>&1 | tee $(ECO_LAYOUT)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# The cells that the ECO removed, as the sign-off configuration excepts them
+# from the frozen placement (eco-update-frozen copies the list for a commit)
+ECO_REMOVED := $(ECO_LAYOUT)/removed.toml
+eco-frozen: $(ECO_RESULTS)/6_final.gds eco/removed_cells.py
+	$(PYTHON) eco/removed_cells.py --start $(RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def --output $(ECO_REMOVED)
+
+eco-update-frozen: eco-frozen
+	cp $(ECO_REMOVED) signoff/$(TOP)_eco.removed.toml
+
+# The ECO's logic against the patched netlist: the changed registers proved,
+# every register under random patterns
+eco-logic: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/cones.json
+	$(PYTHON) eco/eco_cones.py verify --new $(ECO_NETLIST) --layout $(ECO_RESULTS)/6_final.v --liberty $(SLOW_LIBERTY) \
+		--cones $(ECO_SYNTH_DIR)/cones.json --work $(ECO_LAYOUT)/logic 2>&1 | tee $(ECO_LAYOUT)/logic.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# The stock flow writes the final files of the variant, with the release's
+# own GDS merge and report.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_RUN) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	test -s $@ && test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v
+
 # Layout picture for the README (doc/ester_dft.png is a copy of it)
 picture: $(RESULTS)/6_final.gds flow/picture.tcl
 	PICTURE_DEF=$(abspath $(RESULTS))/6_final.def PICTURE_PNG=$(abspath $(FLOW_WORK))/ester_dft.png \
@@ -142,7 +239,7 @@ TEXT_VIEWS := $(TOP).lef $(VIEW_CORNERS:%=$(TOP)_%.lib) $(VIEW_MODES:%=$(TOP)_%.
 VIEW_INPUTS := $(RESULTS)/6_final.gds flow/write_views.tcl flow/check_view_sdc.tcl flow/pin_file.py flow/scan_view.py \
 	flow/ir_view.py signoff/ir_sources.toml $(ACTIVITY)
 TYPICAL_LIBERTY = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_*))
-VIEW_SESSION = VIEWS_DIR=$(VIEWS) FINAL_DB=$(RESULTS)/6_final.odb SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/write_views.tcl
+view_session = VIEWS_DIR=$(2) FINAL_DB=$(1)/6_final.odb SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/write_views.tcl
 
 comma := ,
 
@@ -151,52 +248,73 @@ define stamp_view
 	sed -i -e "1i $(1) generated by make views from the routed block$(2); do not edit$(3)" -e "1{/$(ROUTER_STAMP)/d}" $(4)
 endef
 
-views: $(VIEW_INPUTS)
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/ir
+# Build the views of the routed block in $(1) into $(2), with the switching
+# activity $(3) for the IR view
+define build_views
+	rm -rf $(2) && mkdir -p $(2)/ir
 	@echo "views: layout, netlist, pins and scan chains"
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	$(PYTHON) flow/pin_file.py $(RESULTS)/6_final.def --output $(VIEWS)/pins.csv
-	$(PYTHON) flow/scan_view.py --netlist $(VIEWS)/$(TOP).v --chains $(RESULTS)/scan_chains.txt \
-		--output $(VIEWS)/scan_chains.tsv > $(VIEWS)/scan.log || { cat $(VIEWS)/scan.log; exit 1; }
+	cp $(1)/6_final.gds $(2)/$(TOP).gds
+	cp $(1)/6_final.v $(2)/$(TOP).v
+	$(PYTHON) flow/pin_file.py $(1)/6_final.def --output $(2)/pins.csv
+	$(PYTHON) flow/scan_view.py --netlist $(2)/$(TOP).v --chains $(1)/scan_chains.txt \
+		--output $(2)/scan_chains.tsv > $(2)/scan.log || { cat $(2)/scan.log; exit 1; }
 	@echo "views: abstract and parasitics"
-	VIEW_STEP=abstract $(VIEW_SESSION) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
-	$(call stamp_view,#,,,$(VIEWS)/$(TOP).lef)
-	VIEW_STEP=extract $(VIEW_SESSION) > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; exit 1; }
-	mv $(VIEWS)/$(TOP)_max.spef $(VIEWS)/$(TOP)_SS.spef
-	cp $(VIEWS)/$(TOP)_SS.spef $(VIEWS)/$(TOP)_FF.spef
+	VIEW_STEP=abstract $(call view_session,$(1),$(2)) > $(2)/abstract.log 2>&1 || { tail -20 $(2)/abstract.log; exit 1; }
+	$(call stamp_view,#,,,$(2)/$(TOP).lef)
+	VIEW_STEP=extract $(call view_session,$(1),$(2)) > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
+	mv $(2)/$(TOP)_max.spef $(2)/$(TOP)_SS.spef
+	cp $(2)/$(TOP)_SS.spef $(2)/$(TOP)_FF.spef
 	@# The typical model takes the max RC file, because the kit has one set of rules.
 	for corner in $(VIEW_CORNERS); do \
-		echo "views: timing model $$corner"; spef=$(VIEWS)/$(TOP)_$$([ $$corner = FF ] && echo FF || echo SS).spef; \
-		VIEW_STEP=timing VIEW_CORNER=$$corner VIEW_SPEF=$$spef $(VIEW_SESSION) > $(VIEWS)/timing_$$corner.log 2>&1 \
-			|| { tail -20 $(VIEWS)/timing_$$corner.log; exit 1; }; \
-		$(call stamp_view,/*,$(comma) $$corner corner, */,$(VIEWS)/$(TOP)_$$corner.lib); \
+		echo "views: timing model $$corner"; spef=$(2)/$(TOP)_$$([ $$corner = FF ] && echo FF || echo SS).spef; \
+		VIEW_STEP=timing VIEW_CORNER=$$corner VIEW_SPEF=$$spef $(call view_session,$(1),$(2)) > $(2)/timing_$$corner.log 2>&1 \
+			|| { tail -20 $(2)/timing_$$corner.log; exit 1; }; \
+		$(call stamp_view,/*,$(comma) $$corner corner, */,$(2)/$(TOP)_$$corner.lib); \
 	done
 	@# The driving cells are written without their library, so that each
 	@# mode's constraints read at every corner.
 	for mode in $(VIEW_MODES); do \
-		echo "views: constraints $$mode"; sdc=$(VIEWS)/$(TOP)_$$mode.sdc; \
-		VIEW_STEP=sdc VIEW_MODE=$$mode VIEW_SPEF=$(VIEWS)/$(TOP)_SS.spef VIEW_SDC=$$sdc.raw $(VIEW_SESSION) \
-			> $(VIEWS)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+		echo "views: constraints $$mode"; sdc=$(2)/$(TOP)_$$mode.sdc; \
+		VIEW_STEP=sdc VIEW_MODE=$$mode VIEW_SPEF=$(2)/$(TOP)_SS.spef VIEW_SDC=$$sdc.raw $(call view_session,$(1),$(2)) \
+			> $(2)/sdc_$$mode.log 2>&1 || { tail -20 $(2)/sdc_$$mode.log; exit 1; }; \
 		sed -e 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $$sdc.raw | awk '!/^set_timing_derate/ || !seen[$$0]++' > $$sdc; \
 		rm $$sdc.raw; $(call stamp_view,#,$(comma) mode $$mode,,$$sdc); \
 	done
 	for mode in $(VIEW_MODES); do \
-		$(MAKE) --no-print-directory check-view-sdc VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc || exit 1; \
+		$(MAKE) --no-print-directory check-view-sdc VIEWS=$(2) VIEW_SDC=$(2)/$(TOP)_$$mode.sdc || exit 1; \
 	done
 	@echo "views: static IR drop at the workload's activity"
-	$(PYTHON) flow/ir_view.py feed --dir $(VIEWS)/ir --sources signoff/ir_sources.toml \
+	$(PYTHON) flow/ir_view.py feed --dir $(2)/ir --sources signoff/ir_sources.toml \
 		--limits signoff/$(TOP).limits.toml --liberty $(TYPICAL_LIBERTY)
-	VIEW_STEP=ir IR_DIR=$(VIEWS)/ir VIEW_SPEF=$(VIEWS)/$(TOP)_SS.spef ACTIVITY_FILE=$(ACTIVITY) \
-		ACTIVITY_WINDOW=$(ACTIVITY:.saif=.json) $(VIEW_SESSION) > $(VIEWS)/ir.log 2>&1 \
-		|| { tail -20 $(VIEWS)/ir.log; exit 1; }
-	$(PYTHON) flow/ir_view.py report --dir $(VIEWS)/ir --sources signoff/ir_sources.toml \
-		--limits signoff/$(TOP).limits.toml --liberty $(TYPICAL_LIBERTY) --def-file $(RESULTS)/6_final.def \
-		--activity $(ACTIVITY:.saif=.json) --output $(VIEWS)/ir_summary.txt
+	VIEW_STEP=ir IR_DIR=$(2)/ir VIEW_SPEF=$(2)/$(TOP)_SS.spef ACTIVITY_FILE=$(3) \
+		ACTIVITY_WINDOW=$(3:.saif=.json) $(call view_session,$(1),$(2)) > $(2)/ir.log 2>&1 \
+		|| { tail -20 $(2)/ir.log; exit 1; }
+	$(PYTHON) flow/ir_view.py report --dir $(2)/ir --sources signoff/ir_sources.toml \
+		--limits signoff/$(TOP).limits.toml --liberty $(TYPICAL_LIBERTY) --def-file $(1)/6_final.def \
+		--activity $(3:.saif=.json) --output $(2)/ir_summary.txt
 	@# The text views must rebuild byte for byte, so they name no path.
-	@if grep -lE '(/var/|/opt/|/work/|/tmp/|/home/|/root/)' $(addprefix $(VIEWS)/,$(TEXT_VIEWS)); then \
+	@if grep -lE '(/var/|/opt/|/work/|/tmp/|/home/|/root/)' $(addprefix $(2)/,$(TEXT_VIEWS)); then \
 		echo "views: FAIL, the views above name an absolute path"; exit 1; fi
-	@ls -l $(addprefix $(VIEWS)/,$(TOP).gds $(TOP).v $(TOP)_SS.spef $(TOP)_FF.spef $(TEXT_VIEWS)) $(VIEWS)/ir/*.png
+	@ls -l $(addprefix $(2)/,$(TOP).gds $(TOP).v $(TOP)_SS.spef $(TOP)_FF.spef $(TEXT_VIEWS)) $(2)/ir/*.png
+endef
+
+views: $(VIEW_INPUTS)
+	$(call build_views,$(RESULTS),$(VIEWS),$(ACTIVITY))
+
+# Hand-off views of the ECO, with the activity of the patched testbench on
+# the ECO's routed netlist. The activity script runs from the patched
+# sources, where it finds the patched RTL and testbench.
+ECO_VIEW_INPUTS := $(ECO_RESULTS)/6_final.gds flow/write_views.tcl flow/check_view_sdc.tcl flow/pin_file.py \
+	flow/scan_view.py flow/ir_view.py signoff/ir_sources.toml $(ECO_ACTIVITY)
+
+eco-activity: $(ECO_ACTIVITY)
+
+$(ECO_ACTIVITY): $(ECO_RESULTS)/6_final.gds $(ECO_SRC)/patched $(SIMULATE)
+	rm -f $@ && mkdir -p $(@D)
+	$(PYTHON) $(ECO_SRC)/flow/ir_activity.py --netlist $(ECO_RESULTS)/6_final.v --work $(@D) --output $@ --threads $(THREADS)
+
+eco-views: $(ECO_VIEW_INPUTS)
+	$(call build_views,$(ECO_RESULTS),$(ECO_VIEWS),$(ECO_ACTIVITY))
 
 # Read one mode's constraints into a fresh session with the views alone, and
 # fail on any warning or error from the constraints on
@@ -210,10 +328,15 @@ check-view-sdc:
 	fi; \
 	echo "views: $(notdir $(VIEW_SDC)) reads cleanly," $$(sed -n 's/^check_view_sdc: \([0-9].*\)/\1;/p' $$log.part)
 
-# Copy the text views just built to views/ for a commit
+# Copy the text views just built for a commit: those of release 1.0 to
+# views/release_1.0/, those of the ECO, the current release, to views/
 update-views:
 	@for view in $(TEXT_VIEWS); do test -s $(VIEWS)/$$view || { echo "update-views: $(VIEWS)/$$view is missing, run make views"; exit 1; }; done
-	mkdir -p views && cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) views/
+	mkdir -p views/release_1.0 && cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) views/release_1.0/
+
+eco-update-views:
+	@for view in $(TEXT_VIEWS); do test -s $(ECO_VIEWS)/$$view || { echo "eco-update-views: $(ECO_VIEWS)/$$view is missing, run make eco-views"; exit 1; }; done
+	mkdir -p views && cp $(addprefix $(ECO_VIEWS)/,$(TEXT_VIEWS)) views/
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_DIR)/passed
@@ -241,19 +364,63 @@ bench:
 OWN_CHECKS = "$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt"
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# Sign-off judges release 1.0 and the ECO, each with its own configuration.
 # The views are built first, so that sign-off holds the committed ones to
-# them. The own checks and the ECO run even where the sign-off command fails,
-# so that one run shows every miss. Sign-off's own IR results join the
-# hand-off views beside those of make views.
-signoff: $(PLACED)/passed final views
-	@status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	mkdir -p $(VIEWS)/signoff_ir && cp build/signoff/$(TOP)/ir/*.csv build/signoff/$(TOP)/ir/*.log $(VIEWS)/signoff_ir/ || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	failed=0; for check in $(OWN_CHECKS); do \
-		echo "== $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
+# them. Both runs, both timing ECO checks and both sets of own checks run
+# even where one fails, so that one run shows every miss. Sign-off's own IR
+# results join the hand-off views beside those of make views.
+# The two runs go side by side, each with half of the threads, as one run
+# peaks at about 21 GB. SIGNOFF_SIDE_BY_SIDE=0 runs them one after the
+# other, each with every thread.
+SIGNOFF_SIDE_BY_SIDE ?= 1
+SIGNOFF_JOBS ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),$(shell echo $$(( ($(THREADS) + 1) / 2 ))),$(THREADS))
+SIGNOFF_LOGS := build/signoff_logs
+ECO_SIGNOFF := signoff/$(TOP)_eco.toml
+
+signoff: $(PLACED)/passed final views eco-synth eco-layout eco-views
+	@mkdir -p $(SIGNOFF_LOGS); release=0; eco=0; \
+	test -f $(ECO_SIGNOFF) || { echo "signoff: $(ECO_SIGNOFF) is missing"; eco=1; }; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ] && [ $$eco -eq 0 ]; then \
+		echo "signoff: release 1.0 and the ECO side by side, logs in $(SIGNOFF_LOGS)"; \
+		signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release_job=$$!; \
+		signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco_job=$$!; \
+		wait $$release_job || release=1; wait $$eco_job || eco=1; \
+		cat $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/eco.log; \
+	else \
+		echo "signoff: release 1.0"; signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || release=1; \
+		if [ $$eco -eq 0 ]; then echo "signoff: ECO"; signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || eco=1; fi; \
+	fi; \
+	mkdir -p $(VIEWS)/signoff_ir && cp build/signoff/$(TOP)/ir/*.csv build/signoff/$(TOP)/ir/*.log $(VIEWS)/signoff_ir/ || release=1; \
+	mkdir -p $(ECO_VIEWS)/signoff_ir && cp build/signoff/$(TOP)_eco/ir/*.csv build/signoff/$(TOP)_eco/ir/*.log $(ECO_VIEWS)/signoff_ir/ || eco=1; \
+	$(MAKE) --no-print-directory eco || release=1; \
+	$(MAKE) --no-print-directory eco-timing-check || eco=1; \
+	release_failed=0; for check in $(OWN_CHECKS); do \
+		echo "== release 1.0: $$check"; sh -c "$$check" || release_failed=$$((release_failed + 1)); \
 	done; \
-	echo "signoff: command status $$status, $$failed own check groups failed"; \
-	test $$status -eq 0 && test $$failed -eq 0
+	eco_failed=0; for check in $(ECO_OWN_CHECKS); do \
+		echo "== ECO: $$check"; sh -c "$$check" || eco_failed=$$((eco_failed + 1)); \
+	done; \
+	echo "signoff: release 1.0 command status $$release, $$release_failed own check groups failed;" \
+		"ECO command status $$eco, $$eco_failed own check groups failed"; \
+	test $$release -eq 0 && test $$release_failed -eq 0 && test $$eco -eq 0 && test $$eco_failed -eq 0
+
+# The ECO database must leave the timing ECO nothing to repair, judged with
+# the ECO's own sign-off parasitics.
+ECO_TIMING_DIR := $(ECO_WORK)/timing
+eco-timing-check:
+	mkdir -p $(ECO_TIMING_DIR)
+	ROUTED_DB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=build/signoff/$(TOP)_eco/parasitics ECO_DIR=$(ECO_TIMING_DIR) \
+	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(ECO_TIMING_DIR)/eco.log
+	@grep -q '^eco: nothing to repair' $(ECO_TIMING_DIR)/eco.log || { echo "eco-timing-check: FAIL, the timing ECO found work or did not run (see $(ECO_TIMING_DIR)/eco.log)"; exit 1; }
+
+# The ECO's own checks take its netlists, chains, database and parasitics,
+# its logic is checked against the patched netlist, and its power grid
+# against the release's.
+ECO_OWN_CHECKS = "$(MAKE) --no-print-directory eco-logic" "$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) NETLIST=$(ECO_NETLIST) \
+	CHECKS_DIR=build/checks_eco SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics" \
+	"$(PYTHON) scripts/grid_unchanged.py --start $(RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def" \
+	"$(MAKE) --no-print-directory eco-frozen && cmp signoff/$(TOP)_eco.removed.toml $(ECO_REMOVED) \
+		&& echo 'PASS removed cells: the committed exceptions name exactly the cells that the ECO removed'"
 
 # Own sign-off scripts, for what the sign-off command does not measure
 # A check passes only when it exits with 0 and prints its PASS line, so a

@@ -103,30 +103,30 @@ to_ns = "load_end_ns"
 # sources.VDD = [["M9", X, Y], ...]
 # sources.VSS = [["M9", X, Y], ...]
 
-# Hand-off views: make update-views copies them to views/ from the ones that
-# make views has just built.
+# Hand-off views of release 1.0: make update-views copies them to
+# views/release_1.0/ from the ones that make views has just built.
 [[rebuilt]]
-committed = "views/ester_dft.lef"
+committed = "views/release_1.0/ester_dft.lef"
 built = "build/flow/views/ester_dft.lef"
 
 [[rebuilt]]
-committed = "views/ester_dft_*.lib"
+committed = "views/release_1.0/ester_dft_*.lib"
 built = "build/flow/views/ester_dft_*.lib"
 
 [[rebuilt]]
-committed = "views/ester_dft_*.sdc"
+committed = "views/release_1.0/ester_dft_*.sdc"
 built = "build/flow/views/ester_dft_*.sdc"
 
 [[rebuilt]]
-committed = "views/pins.csv"
+committed = "views/release_1.0/pins.csv"
 built = "build/flow/views/pins.csv"
 
 [[rebuilt]]
-committed = "views/scan_chains.tsv"
+committed = "views/release_1.0/scan_chains.tsv"
 built = "build/flow/views/scan_chains.tsv"
 
 [[rebuilt]]
-committed = "views/ir_summary.txt"
+committed = "views/release_1.0/ir_summary.txt"
 built = "build/flow/views/ir_summary.txt"
 
 # Registers are 32 bits at word-aligned byte addresses, so the low two
