@@ -202,3 +202,59 @@
      end
    end
  
+--- a/rtl/reset_sync.sv
++++ b/rtl/reset_sync.sv
+@@ -5,7 +5,8 @@
+   input  logic reset_n,
+   input  logic scan_mode,
+   output logic port_reset,
+-  output logic logic_reset
++  output logic logic_reset,
++  output logic reset_state
+ );
+ 
+   logic stage_1;
+@@ -31,4 +32,8 @@
+     end
+   end
+ 
++  // The reset state that the other clock domain reads, taken from the
++  // synchronizer alone, so that the raw reset reaches no other domain
++  assign reset_state = stage_2 | stage_3;
++
+ endmodule
+--- a/rtl/ester_dft.sv
++++ b/rtl/ester_dft.sv
+@@ -57,15 +57,19 @@
+   logic core_reset_flag;
+   logic apb_reset_flag;
+ 
+-  assign core_reset_flag = core_port_reset & ~scan_mode;
+-  assign apb_reset_flag = apb_port_reset & ~scan_mode;
++  logic core_reset_state;
++  logic apb_reset_state;
++
++  assign core_reset_flag = core_reset_state & ~scan_mode;
++  assign apb_reset_flag = apb_reset_state & ~scan_mode;
+ 
+   reset_sync u_core_reset (
+     .clk         (clk),
+     .reset_n     (rst_n),
+     .scan_mode   (scan_mode),
+     .port_reset  (core_port_reset),
+-    .logic_reset (core_reset)
++    .logic_reset (core_reset),
++    .reset_state (core_reset_state)
+   );
+ 
+   reset_sync u_apb_reset (
+@@ -73,7 +77,8 @@
+     .reset_n     (presetn),
+     .scan_mode   (scan_mode),
+     .port_reset  (apb_port_reset),
+-    .logic_reset (apb_reset)
++    .logic_reset (apb_reset),
++    .reset_state (apb_reset_state)
+   );
+ 
+   // APB crossing
