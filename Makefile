@@ -364,45 +364,52 @@ bench:
 OWN_CHECKS = "$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt"
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-# Sign-off judges release 1.0 and the ECO, each with its own configuration.
-# The views are built first, so that sign-off holds the committed ones to
-# them. Both runs, both timing ECO checks and both sets of own checks run
-# even where one fails, so that one run shows every miss. Sign-off's own IR
-# results join the hand-off views beside those of make views.
-# The two runs go side by side, each with half of the threads, as one run
-# peaks at about 21 GB. SIGNOFF_SIDE_BY_SIDE=0 runs them one after the
-# other, each with every thread.
-SIGNOFF_SIDE_BY_SIDE ?= 1
-SIGNOFF_JOBS ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),$(shell echo $$(( ($(THREADS) + 1) / 2 ))),$(THREADS))
+# Sign-off judges release 1.0 and the ECO, each with its own configuration,
+# on two branches that make runs side by side once the release layout is
+# built: each branch builds its views, runs the sign-off command, its timing
+# ECO check and its own checks, and leaves its status behind. The views are
+# built first, so that sign-off holds the committed ones to them. Both
+# branches run to the end even where one fails, so that one run shows every
+# miss. Sign-off's own IR results join the hand-off views beside those of
+# make views. SIGNOFF_JOBS sets each sign-off run's jobs; one run peaks at
+# about 21 GB.
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_LOGS := build/signoff_logs
 ECO_SIGNOFF := signoff/$(TOP)_eco.toml
 
-signoff: $(PLACED)/passed final views eco-synth eco-layout eco-views
-	@mkdir -p $(SIGNOFF_LOGS); release=0; eco=0; \
-	test -f $(ECO_SIGNOFF) || { echo "signoff: $(ECO_SIGNOFF) is missing"; eco=1; }; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ] && [ $$eco -eq 0 ]; then \
-		echo "signoff: release 1.0 and the ECO side by side, logs in $(SIGNOFF_LOGS)"; \
-		signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release_job=$$!; \
-		signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco_job=$$!; \
-		wait $$release_job || release=1; wait $$eco_job || eco=1; \
-		cat $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/eco.log; \
-	else \
-		echo "signoff: release 1.0"; signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || release=1; \
-		if [ $$eco -eq 0 ]; then echo "signoff: ECO"; signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || eco=1; fi; \
-	fi; \
-	mkdir -p $(VIEWS)/signoff_ir && cp build/signoff/$(TOP)/ir/*.csv build/signoff/$(TOP)/ir/*.log $(VIEWS)/signoff_ir/ || release=1; \
-	mkdir -p $(ECO_VIEWS)/signoff_ir && cp build/signoff/$(TOP)_eco/ir/*.csv build/signoff/$(TOP)_eco/ir/*.log $(ECO_VIEWS)/signoff_ir/ || eco=1; \
-	$(MAKE) --no-print-directory eco || release=1; \
-	$(MAKE) --no-print-directory eco-timing-check || eco=1; \
-	release_failed=0; for check in $(OWN_CHECKS); do \
-		echo "== release 1.0: $$check"; sh -c "$$check" || release_failed=$$((release_failed + 1)); \
+.PHONY: signoff-release signoff-eco
+signoff: $(PLACED)/passed final
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status
+	-@$(MAKE) --no-print-directory -j2 signoff-release signoff-eco
+	@release="1 -"; eco="1 -"; \
+	test -s $(SIGNOFF_LOGS)/release.status && release=$$(cat $(SIGNOFF_LOGS)/release.status); \
+	test -s $(SIGNOFF_LOGS)/eco.status && eco=$$(cat $(SIGNOFF_LOGS)/eco.status); \
+	echo "signoff: release 1.0 command status $${release% *}, $${release#* } own check groups failed;" \
+		"ECO command status $${eco% *}, $${eco#* } own check groups failed"; \
+	test "$$release" = "0 0" && test "$$eco" = "0 0"
+
+signoff-release: views
+	@status=0; echo "signoff: release 1.0, log in $(SIGNOFF_LOGS)/release.log"; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/release.log; \
+	mkdir -p $(VIEWS)/signoff_ir && cp build/signoff/$(TOP)/ir/*.csv build/signoff/$(TOP)/ir/*.log $(VIEWS)/signoff_ir/ || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	failed=0; for check in $(OWN_CHECKS); do \
+		echo "== release 1.0: $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
 	done; \
-	eco_failed=0; for check in $(ECO_OWN_CHECKS); do \
-		echo "== ECO: $$check"; sh -c "$$check" || eco_failed=$$((eco_failed + 1)); \
+	echo "$$status $$failed" > $(SIGNOFF_LOGS)/release.status
+
+signoff-eco: eco-synth eco-layout eco-views
+	@status=0; test -f $(ECO_SIGNOFF) || { echo "signoff: $(ECO_SIGNOFF) is missing"; status=1; }; \
+	echo "signoff: ECO, log in $(SIGNOFF_LOGS)/eco.log"; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/eco.log; \
+	mkdir -p $(ECO_VIEWS)/signoff_ir && cp build/signoff/$(TOP)_eco/ir/*.csv build/signoff/$(TOP)_eco/ir/*.log $(ECO_VIEWS)/signoff_ir/ || status=1; \
+	$(MAKE) --no-print-directory eco-timing-check || status=1; \
+	failed=0; for check in $(ECO_OWN_CHECKS); do \
+		echo "== ECO: $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: release 1.0 command status $$release, $$release_failed own check groups failed;" \
-		"ECO command status $$eco, $$eco_failed own check groups failed"; \
-	test $$release -eq 0 && test $$release_failed -eq 0 && test $$eco -eq 0 && test $$eco_failed -eq 0
+	echo "$$status $$failed" > $(SIGNOFF_LOGS)/eco.status
 
 # The ECO database must leave the timing ECO nothing to repair, judged with
 # the ECO's own sign-off parasitics.
@@ -467,7 +474,7 @@ $(addprefix own-check-,$(OWN_CHECK_NAMES)): own-check-%:
 	@grep -q '^PASS ' $(CHECKS_DIR)/$*.log || { echo "$*: no PASS line in $(CHECKS_DIR)/$*.log"; exit 1; }
 
 # Continuous integration
-CI_STEPS := ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco-function ci-bench ci-place ci-equiv ci-early ci-floorplan
 CI_FLOW_WORK := build/ci/flow
 
 # Steps after the placement need its exported design, so they count as
@@ -490,6 +497,11 @@ ci:
 # The testbench's checks on the RTL, with coverage and mutants
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
+
+# The same checks on the patched RTL and testbench of release 1.1, every
+# supported length among its runs
+ci-eco-function: eco-src
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/eco_function
 
 ci-place: place synth
 	@cat $(SYNTH_DIR)/stats.json

@@ -524,8 +524,11 @@ def compare(arguments):
             found = re.match(r"^\+\+\+ b/rtl/(\w+)\.sv", line)
             if found:
                 touched.add(found.group(1))
-    instances = {"input_port": "u_input_port", "apb_slave": "u_apb_slave", "core_registers": "u_registers"}
-    prefixes = [instances[module] + "." for module in sorted(touched) if module in instances]
+    # The top's own registers are the bank trace stages, which random
+    # patterns judge; its patched lines feed the two reset flags alone.
+    instances = {"input_port": ["u_input_port"], "apb_slave": ["u_apb_slave"], "core_registers": ["u_registers"],
+                 "reset_sync": ["u_core_reset", "u_apb_reset"], "ester_dft": []}
+    prefixes = [name + "." for module in sorted(touched) if module in instances for name in instances[module]]
     unknown = sorted(touched - set(instances))
     if unknown:
         fail(f"the patch touches modules with no known instance: {unknown}")

@@ -6,7 +6,7 @@
 # build/eco/src. The checks, modes, crossings and limits are those of
 # release 1.0.
 
-include = ["signoff/ester_dft.limits.toml", "signoff/ir_sources.toml"]
+include = ["signoff/ester_dft.limits.toml", "signoff/ir_sources.toml", "signoff/ester_dft_eco.removed.toml"]
 name = "ester_dft_eco"
 design = "eco/design.json"
 
@@ -23,7 +23,7 @@ gds = "$layout.gds"
 [frozen]
 start = "build/flow/results/asap7/ester_dft/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO: only the patch's logic, its placement and its routing change"
+reason = "a functional ECO: only the patch's logic, its placement and its routing change, and the cells of the old cones that nothing else uses are removed (listed in signoff/ester_dft_eco.removed.toml, written by make eco-frozen)"
 
 [[mode]]
 name = "func"
@@ -148,17 +148,20 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are word aligned and the interface ignores their two low bits"
 
-# ECO size. The patch, as the ECO script counted it before placement, adds
-# 251 cells, removes 268 and changes the pins of 862 nets. The bounds allow
-# half as many cells again for the repair of what the patch breaks, and the
-# router twice the changed nets. No start cell may move.
+# ECO size. The patch, as the ECO script counted it before placement
+# (build/eco/layout/patch.json), adds 457 cells, removes 478 and changes the
+# pins of 1,116 nets, for 274 changed register inputs. The bounds allow half
+# as many cells again for the repair of what the patch breaks, and twice the
+# changed nets for the router, which also reroutes neighbours of the new
+# cells. No start cell may move. Fill cells that the new cells displace are
+# not counted.
 [[goal]]
 figure = "cells_added"
-max = 380
+max = 686
 
 [[goal]]
 figure = "cells_removed"
-max = 268
+max = 478
 
 [[goal]]
 figure = "cells_moved"
@@ -166,7 +169,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1724
+max = 2232
 
 # The release 1.0 faults, each planted back into the patched copy, must fail
 # the run that was written for it.
