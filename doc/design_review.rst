@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 worked concrete cases through it. A second review of the plan and the requirements
 added R13 to R18, and a review of the first clean-checkout sign-off run added R19 to
-R23. Each row gives the failing case, its severity, the fix now in the
+R23. A reading of the released RTL of release 1.0 against the interface and the
+specification added E1 to E5, which release 1.1 corrects by an ECO. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Runs of the testbench are named
 by their plusargs (``test=lengths`` and so on).
 
@@ -203,3 +204,57 @@ by their plusargs (``test=lengths`` and so on).
      - The rounding and saturation rules hold for any entry, so such outputs
        saturate. The model takes any table.
      - ``test=errors``, with large entries in both twiddle banks for one user
+   * - E1
+     - A 3,240-point user keeps the kernel busy, and a 60-point user sends 65 beats
+       without TLAST while the next user follows back to back and cannot open. The
+       input port counted the beat in its port register and the one arriving on the
+       next edge, but not the one after, against the two-entry buffer, so the third
+       overwrote the oldest held beat. The next user's samples 0 to 2 became X2, X1,
+       X1, all its outputs were wrong, and so was a user of the next symbol. The same
+       happened with no descriptor behind the late user.
+     - serious
+     - Ready stays high only while the buffer, the port register and the beat arriving
+       on the next edge, less the beat taken, come to at most one, so both beats that
+       can still arrive after ready falls find room. A fill that takes a beat every
+       cycle keeps the count at one, so the input rate is unchanged.
+     - ``test=late_tlast``, both routes, with the 3,240-point user taken at one beat a
+       cycle, and the workload's symbol and 3,240-point cycle counts
+   * - E2
+     - An ID read in the first ``pclk`` cycle after an APB reset, with the core still in
+       reset, waited for the end of the core reset and ended OKAY, because the APB
+       reset cleared the APB side's copy of the core reset state.
+     - moderate
+     - That synchronizer takes no reset, so it follows the core's reset state through
+       an APB reset and the access ends at once with PSLVERR.
+     - ``test=access_reset``
+   * - E3
+     - A core reset during an access's acknowledge phase cleared the acknowledge and
+       the request's synchronizer, so the core carried the access out again after the
+       reset: a ``TW_HIGH`` write was repeated to T0 word 0 with ``TW_LOW`` cleared, and
+       an ID read could end OKAY with PRDATA 0. A ``TW_HIGH`` write whose request
+       reached the core just after a short reset landed on T0 word 0 as well.
+     - serious
+     - The core's side of the handshake runs through its reset. An access is carried
+       out only in a cycle in which the port reset is low, so its effect lands in full,
+       and one that the core has not carried out when the port reset rises is refused
+       with PSLVERR. ``TW_ADDR`` and ``TW_LOW`` are cleared by the APB reset and kept
+       through a core reset.
+     - ``test=access_reset``: a core reset of eight cycles swept over a ``TW_HIGH``
+       write, a descriptor push and an ID read, 120 offsets each, with the twiddle
+       tables checked through two transforms at the end
+   * - E4
+     - An access cut by a one-cycle APB reset pulse: the request and the APB reset
+       state were released on one ``pclk`` edge and reach the core through two
+       synchronizers, so the core could carry the access out after the release if the
+       request's synchronizer resolved a cycle later.
+     - moderate
+     - The request falls with the APB reset state, one ``pclk`` cycle before the
+       core's copy of that state is released.
+     - ``test=apb_reset_sweep``, which passes on release 1.0 too, because simulation
+       resolves both synchronizers alike. The fix rests on the timing argument.
+   * - E5
+     - 25 of the 53 supported lengths, b = 4 among them, had no case file, so no run
+       tested them.
+     - test gap
+     - The vector generator writes a case for every supported length.
+     - ``test=every_length``, all 53 lengths bit-exact

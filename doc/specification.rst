@@ -418,9 +418,13 @@ one outcome:
   reaches the core after a short core reset then still writes the word addressed.
 - The APB side's copy of the core reset state is not cleared by the APB reset, so an
   access right after an APB reset sees a core in reset and ends at once.
-- The APB request is cleared by the APB port reset, one ``pclk`` cycle before the
-  core's copy of the APB reset state is released, so the core never carries out
-  after an APB reset an access that the reset ended.
+- The APB request is cleared by the APB reset state (the second or third stage of
+  its synchronizer), one ``pclk`` cycle before the core's copy of that state is
+  released, so the core never carries out after an APB reset an access that the
+  reset ended.
+- Each domain's reset state reaches the other domain from its synchronizer's second
+  and third stages alone, without the scan bypass, gated off while ``scan_mode``
+  is 1. So no raw reset port reaches a register of the other clock.
 
 Each reset (``rst_n`` for the core, ``presetn`` for APB) is synchronized on both
 edges to its clock by three flip-flops. The port handshake registers are reset from

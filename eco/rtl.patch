@@ -30,7 +30,15 @@
  
 --- a/rtl/apb_slave.sv
 +++ b/rtl/apb_slave.sv
-@@ -34,9 +34,12 @@
+@@ -4,6 +4,7 @@
+   input  logic        pclk,
+   input  logic        port_reset,
+   input  logic        logic_reset,
++  input  logic        reset_state,
+ 
+   // APB
+   input  logic        apb_psel,
+@@ -34,9 +35,12 @@
    logic acknowledge_sync;
    logic access;
  
@@ -44,18 +52,18 @@
      .data_in  (core_port_reset),
      .data_out (core_in_reset)
    );
-@@ -51,9 +54,12 @@
+@@ -51,9 +55,12 @@
    // access phase not yet answered
    assign access = apb_psel & apb_penable & ~apb_pready;
  
 -  // request, four-phase
-+  // Request, four-phase. It falls with the APB port reset, a pclk cycle
-+  // before the core's copy of the APB reset state is released, so the core
-+  // sees the request gone before it takes requests again and never carries
-+  // out after an APB reset an access that the reset ended.
++  // Request, four-phase. It falls with the APB reset state, a pclk cycle
++  // before the core's copy of that state is released, so the core sees the
++  // request gone before it takes requests again and never carries out
++  // after an APB reset an access that the reset ended.
    always_ff @(posedge pclk) begin
 -    if (logic_reset) begin
-+    if (port_reset) begin
++    if (reset_state) begin
        request <= 1'b0;
      end else if (request) begin
        if (acknowledge_sync)
@@ -258,3 +266,11 @@
    );
  
    // APB crossing
+@@ -89,6 +94,7 @@
+     .pclk            (pclk),
+     .port_reset      (apb_port_reset),
+     .logic_reset     (apb_reset),
++    .reset_state     (apb_reset_state),
+     .apb_psel        (apb_psel),
+     .apb_penable     (apb_penable),
+     .apb_pwrite      (apb_pwrite),
