@@ -127,7 +127,7 @@ ECO_VIEWS := $(ECO_WORK)/views
 ECO_ACTIVITY := $(ECO_WORK)/activity/workload.saif
 
 .PHONY: eco-src eco-synth eco-cones eco-layout eco-activity eco-views eco-update-views eco-timing-check eco-logic \
-	eco-frozen eco-update-frozen
+	eco-frozen eco-update-frozen eco-picture
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_NETLIST) $(ECO_SYNTH_DIR)/cones.json
 eco-cones: $(ECO_SYNTH_DIR)/cones.json
@@ -207,9 +207,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_RUN) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	test -s $@ && test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v
 
-# Layout picture for the README (doc/ester_dft.png is a copy of it)
+# Layout picture of release 1.0
 picture: $(RESULTS)/6_final.gds flow/picture.tcl
 	PICTURE_DEF=$(abspath $(RESULTS))/6_final.def PICTURE_PNG=$(abspath $(FLOW_WORK))/ester_dft.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl
+
+# Layout picture of the ECO, the current release (doc/ester_dft.png is a copy)
+eco-picture: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
+	PICTURE_DEF=$(abspath $(ECO_RESULTS))/6_final.def PICTURE_PNG=$(abspath $(ECO_WORK))/ester_dft.png \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl
 
 # Feed points of the IR-drop check, taken from the routed layout's M9 straps

@@ -149,19 +149,19 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are word aligned and the interface ignores their two low bits"
 
 # ECO size. The patch, as the ECO script counted it before placement
-# (build/eco/layout/patch.json), adds 457 cells, removes 478 and changes the
-# pins of 1,116 nets, for 274 changed register inputs. The bounds allow half
+# (build/eco/layout/patch.json), adds 452 cells, removes 477 and changes the
+# pins of 1,104 nets, for 274 changed register inputs. The bounds allow half
 # as many cells again for the repair of what the patch breaks, and twice the
 # changed nets for the router, which also reroutes neighbours of the new
 # cells. No start cell may move. Fill cells that the new cells displace are
 # not counted.
 [[goal]]
 figure = "cells_added"
-max = 686
+max = 678
 
 [[goal]]
 figure = "cells_removed"
-max = 478
+max = 477
 
 [[goal]]
 figure = "cells_moved"
@@ -169,7 +169,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2232
+max = 2208
 
 # The release 1.0 faults, each planted back into the patched copy, must fail
 # the run that was written for it.
