@@ -6,8 +6,48 @@ Integration notes
 instances of it. These notes tell you how to place, clock, power, reset and test
 each instance, and which views to take.
 
-Every figure here comes from the release run, ``make signoff`` on a clean checkout
-of commit 1977068, and its views.
+These notes describe release 1.1. Every figure here comes from the release run,
+``make signoff`` on a clean checkout of commit RELEASE_COMMIT, and its views, unless it
+names release 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 corrects four faults of release 1.0 in the input buffer and the APB
+crossing (the interface description, section Errata of release 1.0) by an ECO on the
+routed block of release 1.0. The outline, the pins and their order, the macros, the
+power grid and the clock tree are those of release 1.0, and no start cell moved. The
+ECO replaced 477 cells of the APB registers, the APB slave and the input port with
+518 new ones and rerouted 1,797 nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - View
+     - Release 1.1
+   * - ``ester_dft.gds``, ``ester_dft.v``
+     - changed: take them again
+   * - ``ester_dft_SS.spef``, ``ester_dft_FF.spef``
+     - changed: take them again
+   * - ``ester_dft_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - changed: take them again
+   * - ``ester_dft_func.sdc``, ``ester_dft_shift.sdc``
+     - changed only in the registers that stand for the mean clock arrivals: take them again
+   * - ``ester_dft.lef``
+     - unchanged
+   * - ``pins.csv``
+     - unchanged
+   * - ``scan_chains.tsv``
+     - unchanged
+   * - ``ir_summary.txt``
+     - changed: read the new figures
+
+The behaviour at the pins changed only as the errata say. ``TW_ADDR`` and ``TW_LOW``
+are now cleared by the APB reset and kept through a core reset, so a host that loads
+the twiddle tables must write ``TW_ADDR`` after an APB reset, as the loading sequence
+does anyway. The text views of release 1.0 stay under ``views/release_1.0/``, and
+``make signoff`` still rebuilds and judges release 1.0.
 
 Views
 -----
