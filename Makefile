@@ -202,9 +202,11 @@ eco-logic: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/cones.json
 		test $${PIPESTATUS[0]} -eq 0
 
 # The stock flow writes the final files of the variant, with the release's
-# own GDS merge and report.
+# own GDS merge and report. Its steps run one at a time, as make signoff
+# runs the two releases side by side and the GDS merge reads the report's DEF.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_RUN) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(FLOW_RUN) -j1 FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(FLOW_RUN) -j1 FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	test -s $@ && test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v
 
 # Layout picture of release 1.0
