@@ -168,11 +168,13 @@ $(ECO_SYNTH_DIR)/cones.json: $(ECO_NETLIST) $(NETLIST) eco/eco_cones.py
 		--patch eco/rtl.patch --work $(ECO_SYNTH_DIR)/cones --threads $(THREADS) --output $@
 
 # Layout ECO on the released routed database, which is read and never written.
-# Each step saves a database, and ECO_FROM names the step to start from.
+# Each step saves a database, and ECO_FROM names the step to start from. The
+# ECO times the database with the release flow's parasitics, which a clean
+# checkout has when the ECO runs, so that it repeats exactly.
 ECO_FROM ?= patch
 ECO_SESSION = RELEASE_DB=$(RESULTS)/6_final.odb ECO_DIR=$(ECO_LAYOUT) ECO_RESULTS=$(ECO_RESULTS) ECO_FROM=$(ECO_FROM) \
 	SDC_FILE=$(abspath $(SDC)) LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
-	ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) ECO_SPEF=$(RESULTS)/6_final.spef $(RUN_ROUTER) eco/functional_eco.tcl
+	ECO_SPEF=$(RESULTS)/6_final.spef $(RUN_ROUTER) eco/functional_eco.tcl
 
 $(ECO_LAYOUT)/eco_patch.tcl: $(ECO_SYNTH_DIR)/cones.json $(RESULTS)/6_final.v eco/eco_cones.py
 	mkdir -p $(ECO_LAYOUT)

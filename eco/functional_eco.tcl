@@ -46,14 +46,9 @@ proc save_step {name} {
   puts "eco: saved $::eco_dir/$name.odb"
 }
 
-# Time the start with sign-off's parasitics where a sign-off run left them,
-# else with the flow's own
+# Time the start with the release flow's parasitics, which a clean checkout
+# has when the ECO runs, so that the ECO repeats exactly
 proc read_release_parasitics {} {
-  if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/SS.spef]} {
-    read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-    read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
-    return "sign-off parasitics of $::env(ECO_SPEF_DIR)"
-  }
   read_spef -corner slow $::env(ECO_SPEF)
   read_spef -corner fast $::env(ECO_SPEF)
   return "the flow's parasitics $::env(ECO_SPEF)"
