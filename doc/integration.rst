@@ -7,8 +7,8 @@ instances of it. These notes tell you how to place, clock, power, reset and test
 each instance, and which views to take.
 
 These notes describe release 1.1. Every figure here comes from the release run,
-``make signoff`` on a clean checkout of commit RELEASE_COMMIT, and its views, unless it
-names release 1.0.
+``make signoff`` on a clean checkout of commit 476c415 with the ECO's branch run
+again at bd7c2a6, and its views, unless it names release 1.0.
 
 Release 1.1
 -----------
@@ -18,7 +18,7 @@ crossing (the interface description, section Errata of release 1.0) by an ECO on
 routed block of release 1.0. The outline, the pins and their order, the macros, the
 power grid and the clock tree are those of release 1.0, and no start cell moved. The
 ECO replaced 477 cells of the APB registers, the APB slave and the input port with
-518 new ones and rerouted 1,797 nets.
+516 new ones and rerouted 1,784 nets.
 
 .. list-table::
    :header-rows: 1
@@ -52,14 +52,15 @@ does anyway. The text views of release 1.0 stay under ``views/release_1.0/``, an
 Views
 -----
 
-``make views`` writes every view from the routed database of ``make final`` into
-``build/flow/views/``. The IR-drop view needs the switching activity of the workload
-on the routed netlist, which ``make activity`` records in ``build/flow/activity/``
-with two gate-level runs of the testbench side by side. They took 21 minutes on eight
-threads in the release run, and they rerun only when the routed layout, the RTL or the
-testbench changes. The other views take about two minutes. The
-small text views are committed under ``views/``. ``make update-views`` copies them
-there from a fresh build, and sign-off fails where a committed view differs from the
+``make eco-views`` writes every view of release 1.1 from the ECO's routed database
+into ``build/eco/views/`` (``make views`` does the same for release 1.0 into
+``build/flow/views/``). The IR-drop view needs the switching activity of the workload
+on the routed netlist, which two gate-level runs of the patched testbench record side
+by side. They took about 24 minutes on eight threads in the release run, and they
+rerun only when the routed layout, the RTL or the testbench changes. The other views
+take about two minutes. The small text views are committed under ``views/`` (those of
+release 1.0 under ``views/release_1.0/``). ``make eco-update-views`` copies them there
+from a fresh build, and sign-off fails where a committed view differs from the
 one just built. Each committed view begins with a line that names ``make views`` as
 its generator. The views name no path and no date, so a rebuild from the same commit
 gives the same files.
@@ -169,8 +170,8 @@ at the block's registers, so that is the latency your own tree must allow for.
 ==========================================  ========  ========  ========
 Figure                                      SS        TT        FF
 ==========================================  ========  ========  ========
-``clk`` mean arrival at the registers       241.7 ps  182.8 ps  150.1 ps
-``pclk`` mean arrival at the registers      141.2 ps  106.9 ps  87.5 ps
+``clk`` mean arrival at the registers       242.7 ps  183.7 ps  151.0 ps
+``pclk`` mean arrival at the registers      142.4 ps  107.9 ps  88.3 ps
 ==========================================  ========  ========  ========
 
 The mean arrivals are sign-off's, with its parasitics and derates. With the flow's
@@ -214,8 +215,8 @@ output carries 10 fF. ``clk`` and ``pclk`` are asynchronous. Every path between 
 inside the block ends on a synchronizer or on data that a handshake holds stable, and
 is bounded at one core period without clock latency.
 
-In the release run the worst setup slack was +11.2 ps in ``func`` at SS and the worst
-hold slack +9.7 ps at FF.
+In the release run the worst setup slack was +12.2 ps in ``func`` at SS and the worst
+hold slack +9.4 ps at FF.
 
 Resets
 ------

@@ -22,3 +22,26 @@ ester_dft,synth_cells,74907
 ester_dft,timed_endpoints,58330
 ester_dft,transform_3240_cycles_at_4_lanes,5923
 ester_dft,wire_length_um,791044
+ester_dft_eco,bench_cycles_3240,5923
+ester_dft_eco,bench_lanes,4
+ester_dft_eco,bench_load_end_ns,81158.9
+ester_dft_eco,bench_load_start_ns,54000
+ester_dft_eco,bench_read_latency,4
+ester_dft_eco,bench_read_latency_spread,0
+ester_dft_eco,bench_symbol_cycles,5852
+ester_dft_eco,bench_write_latency,3
+ester_dft_eco,bench_write_latency_spread,0
+ester_dft_eco,cell_area_um2,12365.3
+ester_dft_eco,core_area_um2,56421.4
+ester_dft_eco,die_area_um2,58531.4
+ester_dft_eco,excepted_endpoints,316
+ester_dft_eco,exceptions,8
+ester_dft_eco,hold_slack_ns,0.009419
+ester_dft_eco,max_delays_ns,0.9042
+ester_dft_eco,period_ns,0.9042
+ester_dft_eco,power_mw,171.705
+ester_dft_eco,setup_slack_ns,0.012155
+ester_dft_eco,synth_cells,74882
+ester_dft_eco,timed_endpoints,58330
+ester_dft_eco,transform_3240_cycles_at_4_lanes,5923
+ester_dft_eco,wire_length_um,800102
