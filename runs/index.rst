@@ -92,3 +92,19 @@ run is in this folder.
      - 58 edges, none short
      - 0
      - 12,362 (44.7% with macros)
+   * - Release 1.1 ECO (09), layout
+     - functional ECO on the release 1.0 database, GDS
+     - +6.3 (flow's report)
+     - 0
+     - +11.3 (flow's report)
+     - n/a (incremental)
+     - 0
+     - 12,365 (44.7% with macros)
+   * - Release 1.1 ECO (09), sign-off
+     - full sign-off and own checks of both releases, recorded
+     - +12.2
+     - 0
+     - +9.4
+     - n/a
+     - 0
+     - 12,365
