@@ -158,11 +158,24 @@ registers proved against the patched netlist, its supply nets shape for shape as
 in release 1.0, and its removed cells as ``signoff/ester_dft_eco.removed.toml``
 lists them.
 
+With the figures committed in ``runs/signoff.csv`` (a6cc669), ``signoff run
+signoff/ester_dft_eco.toml --release -j 10`` ran on the same build and ended
+``SIGNOFF PASS``, in 38 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 141 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ester_dft_eco: 32 passed; not applicable: antenna, levels
+
+A clean clone of a6cc669 with an empty HOME passed CI, 7 of 7 steps with the ECO's
+function checks among them, in 30 minutes on four threads.
+
 Not run
 -------
 
-- The sign-off command's release run (``--release``) on the ECO. It needs the figures
-  that this run recorded, which are committed with this record, and about an hour.
 - ``make signoff`` in one piece on one commit: the ECO branch ran again after its
   views were committed, as above.
 - E4 in simulation: the sweep passes on release 1.0 as on release 1.1, so its fix
@@ -172,5 +185,4 @@ Not run
   APB request moved from the port reset to the reset state, which the scan bypass
   does not reach, so in capture mode that request's reset comes from the
   synchronizer.
-- ``TW_ADDR`` and ``ID`` do not tell the releases apart: the ID register still reads
-  revision 1.
+- A register that tells the releases apart: the ID register still reads revision 1.

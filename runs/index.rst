@@ -101,7 +101,7 @@ run is in this folder.
      - 0
      - 12,365 (44.7% with macros)
    * - Release 1.1 ECO (09), sign-off
-     - full sign-off and own checks of both releases, recorded
+     - full sign-off and own checks of both releases, recorded; release run
      - +12.2
      - 0
      - +9.4
