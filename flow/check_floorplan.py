@@ -18,7 +18,6 @@ GAPS = [8.0, 2.0, 8.0, 14.0, 2.0, 8.0, 2.0, 8.0]
 EDGES = [("west", r"s_axis_"), ("east", r"m_axis_"), ("north", r"apb_"), ("trace", r"trace_"),
          ("south", r"(clk|pclk|rst_n|presetn|scan_.*)$")]
 PIN_LAYER = {"west": "M4", "east": "M4", "north": "M5", "trace": "M5", "south": "M5"}
-UTILIZATION = (0.40, 0.52)
 ASPECT = (1.45, 1.55)
 CHAINS = 16
 TOLERANCE = 0.05
@@ -38,9 +37,14 @@ def fatal(message):
 
 
 def read_config(path):
+    """Settings given as plain values, with those of included files first."""
     settings = {}
     with open(path) as text:
         for line in text:
+            included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if included:
+                settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[?:]?=\s*(.*?)\s*$", line)
             if match and "$(" not in match.group(2):
                 settings[match.group(1)] = match.group(2)
@@ -231,9 +235,14 @@ def main():
     core_height = core_top - core_bottom
     aspect = core_width / core_height
     check("aspect ratio", ASPECT[0] <= aspect <= ASPECT[1], f"{core_width:.3f} x {core_height:.3f} um, {aspect:.3f} (target 1.5, wide side horizontal)")
+    try:
+        target = float(settings["FLOORPLAN_UTILIZATION_TARGET"])
+        low, high = (float(value) / 100 for value in settings["FLOORPLAN_UTILIZATION_WINDOW"].split())
+    except (KeyError, ValueError):
+        fatal("config has no FLOORPLAN_UTILIZATION_TARGET or two-value FLOORPLAN_UTILIZATION_WINDOW")
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-          f"{utilization:.1%} of the core in cells, taps and macros (target 46% from synthesis, band {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%})")
+    check("utilization", low <= utilization <= high,
+          f"{utilization:.1%} of the core in cells, taps and macros (target {target:g}% from synthesis, window {low:.0%} to {high:.0%})")
 
     # Check that no cell lies in a macro halo
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "nan"))

@@ -30,6 +30,12 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_SCRIPTS)/parasitics.tcl
 # 46% utilization (flow/floorplan_size.py on the frozen RTL's netlist).
 export DIE_AREA = 0 0 292.950 199.800
 export CORE_AREA = 2.160 2.160 290.790 197.640
+
+# Utilization of the core in cells, taps and macros, in percent: the sizing
+# target at synthesis and the window that the floorplan check holds the
+# placed design to
+export FLOORPLAN_UTILIZATION_TARGET = 46
+export FLOORPLAN_UTILIZATION_WINDOW = 40 52
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(LAYOUT_SCRIPTS)/pins.tcl
@@ -37,6 +43,14 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(LAYOUT_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
+
+# Power grid straps above the cell rails: width, spacing, pitch and offset
+# in um, VDD first (flow/pdn.tcl gives the sizing)
+export PDN_M5_STRAPS = 0.12 0.072 2.7 0.3
+export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
+export PDN_M7_STRAPS = 0.544 0.544 10.8 2.7
+export PDN_M8_STRAPS = 1.6 1.6 10.0 2.5
+export PDN_M9_STRAPS = 1.6 1.6 10.0 2.5
 
 # Placement
 export PLACE_DENSITY ?= 0.45

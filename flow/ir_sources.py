@@ -7,7 +7,6 @@ import sys
 
 BUMP_PITCH_UM = 50.0
 PAD_UM = 16.0
-STRAP_PITCH_UM = 10.0
 NETS = ("VDD", "VSS")
 
 
@@ -64,18 +63,20 @@ def bump_array(width, height, straps):
     first_x = (width - (columns - 1) * BUMP_PITCH_UM) / 2
     first_y = (height - (rows - 1) * BUMP_PITCH_UM - BUMP_PITCH_UM / 2) / 2
 
-    # Snap the first column to the nearest midpoint of a VDD and a VSS strap
-    # at which the pad covers two straps of each rail
+    # Snap the first column to the nearest midpoint of a VDD strap and its
+    # VSS neighbour at which the pad covers as many straps of each rail, and
+    # at least two
     def covered(x, net):
         return sum(1 for strap_x, _, _ in straps[net] if abs(strap_x - x) <= PAD_UM / 2)
 
+    strap_pitch = min(b[0] - a[0] for a, b in zip(sorted(straps["VDD"]), sorted(straps["VDD"])[1:]))
     middles = [
         (vdd + vss) / 2
         for vdd, _, _ in straps["VDD"]
         for vss, _, _ in straps["VSS"]
-        if abs(vdd - vss) < STRAP_PITCH_UM
+        if abs(vdd - vss) < strap_pitch
     ]
-    middles = [middle for middle in middles if covered(middle, "VDD") == 2 and covered(middle, "VSS") == 2]
+    middles = [middle for middle in middles if covered(middle, "VDD") >= 2 and covered(middle, "VSS") == covered(middle, "VDD")]
     if not middles:
         sys.exit("ir_sources: FAIL, no column position covers two straps of each rail")
     first_x = min(middles, key=lambda middle: abs(middle - first_x))
@@ -90,17 +91,19 @@ def bump_array(width, height, straps):
 
 
 def bump_points(xs, ys, straps):
-    """Points on the straps under each 16 um pad of a rail's bumps."""
+    """Points on the straps under each 16 um pad of a rail's bumps, and the
+    fewest straps that a pad covers."""
     points = []
+    fewest = None
     for x in xs:
         for y in ys:
-            for strap_x, low, high in straps:
-                if abs(strap_x - x) > PAD_UM / 2:
-                    continue
+            under = [strap for strap in straps if abs(strap[0] - x) <= PAD_UM / 2]
+            fewest = len(under) if fewest is None else min(fewest, len(under))
+            for strap_x, low, high in under:
                 for step in (-PAD_UM / 2, 0.0, PAD_UM / 2):
                     point_y = min(max(y + step, low), high)
                     points.append((strap_x, point_y))
-    return points
+    return points, fewest
 
 
 def main():
@@ -120,9 +123,9 @@ def main():
         "[power]",
     ]
     for net in NETS:
-        points = bump_points(xs, ys[net], straps[net])
-        if len(points) != len(xs) * len(ys[net]) * 6:
-            sys.exit(f"ir_sources: FAIL, {net} has {len(points)} feed points, not two straps under every pad")
+        points, fewest = bump_points(xs, ys[net], straps[net])
+        if fewest < 2:
+            sys.exit(f"ir_sources: FAIL, a pad of {net} covers {fewest} straps, not two or more")
         text = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{text}]")
         print(f"ir_sources: {net}: {len(xs) * len(ys[net])} bumps, {len(points)} points on {len(straps[net])} straps")

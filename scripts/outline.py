@@ -14,7 +14,6 @@ PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME
 ROW_HEIGHT = 0.27
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
-START_UTILIZATION = 46.0
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
 TURNED = {"E", "W", "FE", "FW"}
 GRID = 0.001
@@ -93,6 +92,16 @@ def read_def(path):
     if not design["rows"] or not design["components"]:
         fail(f"{path} has no rows or no components")
     return design
+
+
+def start_utilization(path):
+    """The utilization that the outline was sized from, in percent."""
+    with open(path) as text:
+        for line in text:
+            found = re.match(r"\s*(?:export\s+)?FLOORPLAN_UTILIZATION_TARGET\s*[:?]?=\s*([\d.]+)\s*$", line)
+            if found:
+                return float(found.group(1))
+    fail(f"{path} sets no FLOORPLAN_UTILIZATION_TARGET")
 
 
 def config_outline(path):
@@ -204,7 +213,7 @@ def main():
 
     # Utilization: cells, taps and macros over the core
     utilization = 100.0 * cell_area / (core_width * core_height)
-    print(f"  utilization {utilization:.1f}% of the core in cells, taps and macros (sized from {START_UTILIZATION:.0f}% at synthesis)")
+    print(f"  utilization {utilization:.1f}% of the core in cells, taps and macros (sized from {start_utilization(arguments.config):.0f}% at synthesis)")
 
     figure = f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.3f}, utilization {utilization:.1f}%, outline {source.split(',')[0]}"
     if failures:
