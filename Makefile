@@ -22,13 +22,24 @@ SYNTH_DIR := build/synth
 FLOW_WORK ?= build/flow
 EQUIV_DIR ?= build/equiv
 NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# The layout that a make call builds: its settings, the synthesis that it
+# lays out and the sign-off configuration that judges it. The compact
+# derivative sets them for its own calls (see Release 2.0 below).
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SYNTH ?= $(SYNTH_DIR)
+FLOW_NETLIST = $(FLOW_SYNTH)/$(TOP).v
+SIGNOFF_NAME ?= $(TOP)
+SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
+IR_SOURCES ?= signoff/ir_sources.toml
+LIMITS ?= signoff/$(TOP).limits.toml
 RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 PLACED := $(FLOW_WORK)/placed
 PLACED_DEF := $(PLACED)/$(TOP).def
 PLACED_NETLIST := $(PLACED)/$(TOP).v
 VIEWS := $(FLOW_WORK)/views
 
-.PHONY: all synth place route final eco picture ir-sources activity views check-view-sdc update-views equiv early bench signoff ci clean FORCE
+.PHONY: all synth place global-route route final eco picture ir-sources activity views check-view-sdc update-views equiv early bench signoff ci clean FORCE
 all: place
 
 # Rewrite a stamp only when its inputs' content or its settings change, so
@@ -57,28 +68,31 @@ $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 # The platform overwrites DONT_USE_CELLS from the design's settings, so the
 # list goes on the command line. It bars what synthesis bars.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
-FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) \
-	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) \
+FLOW_RUN = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) \
+	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
-FLOW_INPUTS = $(NETLIST) $(SDC) $(sort $(filter-out %.pyc,$(shell find flow -type f)))
+FLOW_INPUTS = $(FLOW_NETLIST) $(SDC) $(sort $(filter-out %.pyc,$(shell find flow -type f)))
 
-$(FLOW_WORK)/inputs.stamp: FORCE $(NETLIST)
+$(FLOW_WORK)/inputs.stamp: FORCE $(FLOW_NETLIST)
 	$(call update_stamp,$(FLOW_INPUTS),"$(ROUTER_VERSION)" "flow $(FLOW_HOME)")
 
-$(RESULTS)/1_2_yosys.v: $(FLOW_WORK)/inputs.stamp $(NETLIST)
+$(RESULTS)/1_2_yosys.v: $(FLOW_WORK)/inputs.stamp $(FLOW_NETLIST)
 	rm -rf $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/asap7/$(TOP)) $(PLACED) $(VIEWS)
 	mkdir -p $(RESULTS)
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
-	cp $(NETLIST) $@
+	cp $(FLOW_NETLIST) $@
 
 # Placement runs through global placement, repair and legalization, so that
 # the checks judge cells in legal sites and out of the macro halos.
 $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v
 	$(FLOW_RUN) $(abspath $@)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/3_place.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/3_place.odb
+	$(FLOW_RUN) $(abspath $@)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(FLOW_RUN) $(abspath $@)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
@@ -98,6 +112,7 @@ $(PLACED)/passed: $(PLACED)/check.log
 	touch $@
 
 place: $(PLACED)/passed
+global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
@@ -106,7 +121,7 @@ final: $(RESULTS)/6_final.gds
 ECO_DIR := $(FLOW_WORK)/eco
 eco: $(RESULTS)/6_final.gds flow/eco.tcl
 	mkdir -p $(ECO_DIR)
-	ROUTED_DB=$(RESULTS)/6_final.odb SPEF_DIR=build/signoff/$(TOP)/parasitics ECO_DIR=$(ECO_DIR) \
+	ROUTED_DB=$(RESULTS)/6_final.odb SPEF_DIR=build/signoff/$(SIGNOFF_NAME)/parasitics ECO_DIR=$(ECO_DIR) \
 	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	grep -qE '^eco: (nothing to repair|wrote)' $(ECO_DIR)/eco.log
 
@@ -207,8 +222,8 @@ eco-logic: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/cones.json
 # own GDS merge and report. Its steps run one at a time, as make signoff
 # runs the two releases side by side and the GDS merge reads the report's DEF.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_RUN) -j1 FLOW_VARIANT=$(ECO_VARIANT) do-6_report
-	$(FLOW_RUN) -j1 FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	$(FLOW_RUN) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(FLOW_RUN) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	test -s $@ && test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v
 
 # Layout picture of release 1.0
@@ -224,19 +239,21 @@ eco-picture: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
 # Feed points of the IR-drop check, taken from the routed layout's M9 straps
 # (committed as signoff/ir_sources.toml)
 ir-sources: $(RESULTS)/6_final.gds flow/ir_sources.py
-	$(PYTHON) flow/ir_sources.py $(RESULTS)/6_final.def --output signoff/ir_sources.toml
+	$(PYTHON) flow/ir_sources.py $(RESULTS)/6_final.def --output $(IR_SOURCES)
 
 # Switching activity of the workload's shared-carrier traffic on the routed
 # netlist, for the IR-drop view. It takes two gate-level runs of the workload.
+# The activity script runs beside the testbench and RTL that it simulates.
 ACTIVITY := $(FLOW_WORK)/activity/workload.saif
-ACTIVITY_INPUTS := $(RESULTS)/6_final.gds flow/ir_activity.py scripts/cell_models.py tb/run.py design.json \
-	$(RTL) $(wildcard tb/*.sv tb/models/*) $(SIMULATE)
+ACTIVITY_SCRIPT ?= flow/ir_activity.py
+ACTIVITY_SOURCES ?= flow/ir_activity.py scripts/cell_models.py tb/run.py design.json $(RTL) $(wildcard tb/*.sv tb/models/*)
+ACTIVITY_INPUTS := $(RESULTS)/6_final.gds $(ACTIVITY_SOURCES) $(SIMULATE)
 
 activity: $(ACTIVITY)
 
 $(ACTIVITY): $(ACTIVITY_INPUTS)
 	rm -f $@
-	$(PYTHON) flow/ir_activity.py --netlist $(RESULTS)/6_final.v --work $(@D) --output $@ --threads $(THREADS)
+	$(PYTHON) $(ACTIVITY_SCRIPT) --netlist $(RESULTS)/6_final.v --work $(@D) --output $@ --threads $(THREADS)
 
 # Hand-off views
 # Each view is written by the tool that owns it, from the routed block. The
@@ -246,7 +263,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 TEXT_VIEWS := $(TOP).lef $(VIEW_CORNERS:%=$(TOP)_%.lib) $(VIEW_MODES:%=$(TOP)_%.sdc) pins.csv scan_chains.tsv ir_summary.txt
 VIEW_INPUTS := $(RESULTS)/6_final.gds flow/write_views.tcl flow/check_view_sdc.tcl flow/pin_file.py flow/scan_view.py \
-	flow/ir_view.py signoff/ir_sources.toml $(ACTIVITY)
+	flow/ir_view.py $(IR_SOURCES) $(ACTIVITY)
 TYPICAL_LIBERTY = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_*))
 view_session = VIEWS_DIR=$(2) FINAL_DB=$(1)/6_final.odb SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/write_views.tcl
 
@@ -293,13 +310,13 @@ define build_views
 		$(MAKE) --no-print-directory check-view-sdc VIEWS=$(2) VIEW_SDC=$(2)/$(TOP)_$$mode.sdc || exit 1; \
 	done
 	@echo "views: static IR drop at the workload's activity"
-	$(PYTHON) flow/ir_view.py feed --dir $(2)/ir --sources signoff/ir_sources.toml \
-		--limits signoff/$(TOP).limits.toml --liberty $(TYPICAL_LIBERTY)
+	$(PYTHON) flow/ir_view.py feed --dir $(2)/ir --sources $(IR_SOURCES) \
+		--limits $(LIMITS) --liberty $(TYPICAL_LIBERTY)
 	VIEW_STEP=ir IR_DIR=$(2)/ir VIEW_SPEF=$(2)/$(TOP)_SS.spef ACTIVITY_FILE=$(3) \
 		ACTIVITY_WINDOW=$(3:.saif=.json) $(call view_session,$(1),$(2)) > $(2)/ir.log 2>&1 \
 		|| { tail -20 $(2)/ir.log; exit 1; }
-	$(PYTHON) flow/ir_view.py report --dir $(2)/ir --sources signoff/ir_sources.toml \
-		--limits signoff/$(TOP).limits.toml --liberty $(TYPICAL_LIBERTY) --def-file $(1)/6_final.def \
+	$(PYTHON) flow/ir_view.py report --dir $(2)/ir --sources $(IR_SOURCES) \
+		--limits $(LIMITS) --liberty $(TYPICAL_LIBERTY) --def-file $(1)/6_final.def \
 		--activity $(3:.saif=.json) --output $(2)/ir_summary.txt
 	@# The text views must rebuild byte for byte, so they name no path.
 	@if grep -lE '(/var/|/opt/|/work/|/tmp/|/home/|/root/)' $(addprefix $(2)/,$(TEXT_VIEWS)); then \
@@ -338,10 +355,12 @@ check-view-sdc:
 	echo "views: $(notdir $(VIEW_SDC)) reads cleanly," $$(sed -n 's/^check_view_sdc: \([0-9].*\)/\1;/p' $$log.part)
 
 # Copy the text views just built for a commit: those of release 1.0 to
-# views/release_1.0/, those of the ECO, the current release, to views/
+# views/release_1.0/, those of release 2.0 to views/release_2.0/ and those
+# of the ECO, release 1.1, to views/
+VIEWS_COMMITTED ?= views/release_1.0
 update-views:
 	@for view in $(TEXT_VIEWS); do test -s $(VIEWS)/$$view || { echo "update-views: $(VIEWS)/$$view is missing, run make views"; exit 1; }; done
-	mkdir -p views/release_1.0 && cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) views/release_1.0/
+	mkdir -p $(VIEWS_COMMITTED) && cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) $(VIEWS_COMMITTED)/
 
 eco-update-views:
 	@for view in $(TEXT_VIEWS); do test -s $(ECO_VIEWS)/$$view || { echo "eco-update-views: $(ECO_VIEWS)/$$view is missing, run make eco-views"; exit 1; }; done
@@ -352,17 +371,17 @@ equiv: $(EQUIV_DIR)/passed
 
 # The proof goes through the synthesized netlist: the RTL against it, guided
 # by the synthesis hints, then it against the placed netlist register by register.
-$(EQUIV_DIR)/inputs.stamp: FORCE $(PLACED_NETLIST) $(NETLIST)
-	$(call update_stamp,$(RTL) $(NETLIST) $(PLACED_NETLIST) tools/equivalence.sh $(wildcard tools/equivalence_*.yaml),"$(EQUIVALENCE_VERSION)")
+$(EQUIV_DIR)/inputs.stamp: FORCE $(PLACED_NETLIST) $(FLOW_NETLIST)
+	$(call update_stamp,$(FLOW_SYNTH)/inputs.stamp $(FLOW_NETLIST) $(PLACED_NETLIST) tools/equivalence.sh $(wildcard tools/equivalence_*.yaml),"$(EQUIVALENCE_VERSION)")
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp
 	rm -f $@
-	$(PROVE_EQUAL) $(PLACED_NETLIST) $(NETLIST) $(SYNTH_DIR)/hints $(SYNTH_DIR)/rtl.f $(EQUIV_DIR) $(THREADS)
+	$(PROVE_EQUAL) $(PLACED_NETLIST) $(FLOW_NETLIST) $(FLOW_SYNTH)/hints $(FLOW_SYNTH)/rtl.f $(EQUIV_DIR) $(THREADS)
 	touch $@
 
 # Constraints and taps before routing
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Testbench
 bench:
@@ -370,7 +389,7 @@ bench:
 	$(PYTHON) tb/run.py --simulator tools
 
 # Sign-off from a clean checkout
-OWN_CHECKS = "$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt"
+OWN_CHECKS = "$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG)"
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # Sign-off judges release 1.0 and the ECO, each with its own configuration,
@@ -386,32 +405,44 @@ SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_LOGS := build/signoff_logs
 ECO_SIGNOFF := signoff/$(TOP)_eco.toml
 
-.PHONY: signoff-release signoff-eco
-signoff: $(PLACED)/passed final
-	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status
-	-@$(MAKE) --no-print-directory -j2 signoff-release signoff-eco
-	@release="1 -"; eco="1 -"; \
-	test -s $(SIGNOFF_LOGS)/release.status && release=$$(cat $(SIGNOFF_LOGS)/release.status); \
-	test -s $(SIGNOFF_LOGS)/eco.status && eco=$$(cat $(SIGNOFF_LOGS)/eco.status); \
-	echo "signoff: release 1.0 command status $${release% *}, $${release#* } own check groups failed;" \
-		"ECO command status $${eco% *}, $${eco#* } own check groups failed"; \
-	test "$$release" = "0 0" && test "$$eco" = "0 0"
+.PHONY: signoff-release signoff-eco signoff-compact
+# Release 2.0 runs the release branch on the derivative's layout, which make
+# builds alongside that of release 1.0. Every sign-off run waits for one of
+# two slots, so that no more than two run at once.
+BRANCH ?= release
+LABEL ?= release 1.0
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/slot_*
+	-@$(MAKE) --no-print-directory -j3 signoff-release signoff-eco signoff-compact
+	@failed=0; for branch in release:1.0 eco:1.1 compact:2.0; do \
+		result="1 -"; test -s $(SIGNOFF_LOGS)/$${branch%:*}.status && result=$$(cat $(SIGNOFF_LOGS)/$${branch%:*}.status); \
+		echo "signoff: release $${branch#*:} command status $${result% *}, $${result#* } own check groups failed"; \
+		test "$$result" = "0 0" || failed=1; \
+	done; test $$failed -eq 0
 
-signoff-release: views
-	@status=0; echo "signoff: release 1.0, log in $(SIGNOFF_LOGS)/release.log"; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/release.log; \
-	mkdir -p $(VIEWS)/signoff_ir && cp build/signoff/$(TOP)/ir/*.csv build/signoff/$(TOP)/ir/*.log $(VIEWS)/signoff_ir/ || status=1; \
+signoff-compact: eco-synth
+	-@$(MAKE) --no-print-directory compact-signoff-release BRANCH=compact LABEL="release 2.0"
+
+# Run a command in a free sign-off slot, waiting for one (each sign-off run
+# peaks at about 21 GB, and two fit the machine)
+in_signoff_slot = code=75; while [ $$code -eq 75 ]; do for slot in 1 2; do flock -n -E 75 $(SIGNOFF_LOGS)/slot_$$slot $(1); \
+	code=$$?; [ $$code -eq 75 ] || break; done; if [ $$code -eq 75 ]; then sleep 30; fi; done; [ $$code -eq 0 ]
+
+signoff-release: views $(PLACED)/passed
+	@mkdir -p $(SIGNOFF_LOGS); status=0; echo "signoff: $(LABEL), log in $(SIGNOFF_LOGS)/$(BRANCH).log"; \
+	{ $(call in_signoff_slot,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)); } > $(SIGNOFF_LOGS)/$(BRANCH).log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/$(BRANCH).log; \
+	mkdir -p $(VIEWS)/signoff_ir && cp build/signoff/$(SIGNOFF_NAME)/ir/*.csv build/signoff/$(SIGNOFF_NAME)/ir/*.log $(VIEWS)/signoff_ir/ || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	failed=0; for check in $(OWN_CHECKS); do \
-		echo "== release 1.0: $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
+		echo "== $(LABEL): $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
 	done; \
-	echo "$$status $$failed" > $(SIGNOFF_LOGS)/release.status
+	echo "$$status $$failed" > $(SIGNOFF_LOGS)/$(BRANCH).status
 
 signoff-eco: eco-synth eco-layout eco-views
 	@status=0; test -f $(ECO_SIGNOFF) || { echo "signoff: $(ECO_SIGNOFF) is missing"; status=1; }; \
 	echo "signoff: ECO, log in $(SIGNOFF_LOGS)/eco.log"; \
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
+	{ $(call in_signoff_slot,signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)); } > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/eco.log; \
 	mkdir -p $(ECO_VIEWS)/signoff_ir && cp build/signoff/$(TOP)_eco/ir/*.csv build/signoff/$(TOP)_eco/ir/*.log $(ECO_VIEWS)/signoff_ir/ || status=1; \
 	$(MAKE) --no-print-directory eco-timing-check || status=1; \
@@ -432,7 +463,7 @@ eco-timing-check:
 # The ECO's own checks take its netlists, chains, database and parasitics,
 # its logic is checked against the patched netlist, and its power grid
 # against the release's.
-ECO_OWN_CHECKS = "$(MAKE) --no-print-directory eco-logic" "$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) NETLIST=$(ECO_NETLIST) \
+ECO_OWN_CHECKS = "$(MAKE) --no-print-directory eco-logic" "$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) FLOW_SYNTH=$(ECO_SYNTH_DIR) VIEWS=$(ECO_VIEWS) \
 	CHECKS_DIR=build/checks_eco SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics" \
 	"$(PYTHON) scripts/grid_unchanged.py --start $(RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def" \
 	"$(MAKE) --no-print-directory eco-frozen && cmp signoff/$(TOP)_eco.removed.toml $(ECO_REMOVED) \
@@ -450,17 +481,23 @@ FINAL_SPEF := $(RESULTS)/6_final.spef
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
 ROUTED_SESSION = ROUTED_DB=$(FINAL_DB) SPEF_FILE=$(wildcard $(FINAL_SPEF)) SDC_FILE=$(abspath $(SDC)) \
 	CHECKS_DIR=$(CHECKS_DIR)/timing LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl)
-OWN_CHECK_NAMES := scan_shift four_state vt_share outline clock_tree_SS clock_tree_FF farthest_bank_SS farthest_bank_FF
+OWN_CHECK_NAMES := scan_shift four_state vt_share outline clock_tree_SS clock_tree_FF farthest_bank_SS farthest_bank_FF ir_share
 own_check_scan_shift = $(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
 	--work $(CHECKS_DIR)/scan --threads $(THREADS)
-own_check_four_state = $(PYTHON) scripts/four_state.py --netlist $(NETLIST) --netlist $(FINAL_NETLIST) \
+own_check_four_state = $(PYTHON) scripts/four_state.py --netlist $(FLOW_NETLIST) --netlist $(FINAL_NETLIST) \
 	--work $(CHECKS_DIR)/four_state --threads $(THREADS)
 own_check_vt_share = $(PYTHON) scripts/vt_share.py $(FINAL_DEF) --max-percent $(SLVT_LIMIT)
-own_check_outline = $(PYTHON) scripts/outline.py $(FINAL_DEF) --synth-netlist $(NETLIST)
+# The block keeps 2.0% of the specification's 3% static drop on each rail
+# and leaves 1.0% to the chip grid (the integration notes, Power). The
+# sign-off command holds the drop to the 3%, and this check holds the IR
+# view, the project's own analysis, to the share.
+IR_SHARE_PERCENT := 2.0
+own_check_ir_share = $(PYTHON) scripts/ir_share.py $(VIEWS)/ir_summary.txt --max-percent $(IR_SHARE_PERCENT)
+own_check_outline = $(PYTHON) scripts/outline.py $(FINAL_DEF) --config $(FLOW_CONFIG) --synth-netlist $(FLOW_NETLIST)
 own_check_clock_tree_SS = CORNER=SS $(ROUTED_SESSION) $(RUN_ROUTER) scripts/clock_tree.tcl
 own_check_clock_tree_FF = CORNER=FF $(ROUTED_SESSION) $(RUN_ROUTER) scripts/clock_tree.tcl
 # The bank stages are timed with sign-off's own parasitics of each corner.
-SIGNOFF_PARASITICS := build/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS := build/signoff/$(SIGNOFF_NAME)/parasitics
 own_check_farthest_bank_SS = CORNER=SS $(ROUTED_SESSION) SPEF_FILE=$(SIGNOFF_PARASITICS)/SS.spef $(RUN_ROUTER) scripts/farthest_bank.tcl
 own_check_farthest_bank_FF = CORNER=FF $(ROUTED_SESSION) SPEF_FILE=$(SIGNOFF_PARASITICS)/FF.spef $(RUN_ROUTER) scripts/farthest_bank.tcl
 
@@ -482,9 +519,33 @@ $(addprefix own-check-,$(OWN_CHECK_NAMES)): own-check-%:
 	$(own_check_$*) 2>&1 | tee $(CHECKS_DIR)/$*.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q '^PASS ' $(CHECKS_DIR)/$*.log || { echo "$*: no PASS line in $(CHECKS_DIR)/$*.log"; exit 1; }
 
+# Release 2.0: the compact derivative
+# The release 1.1 netlist laid out afresh in the smaller outline, with its
+# own settings (flow/compact.mk) and its own build folder. Each compact-NAME
+# target runs the release's target NAME on the derivative.
+COMPACT := $(TOP)_compact
+COMPACT_WORK := build/compact
+COMPACT_FLOW := $(COMPACT_WORK)/flow
+COMPACT_RESULTS := $(COMPACT_FLOW)/results/asap7/$(TOP)/base
+COMPACT_VARS = FLOW_CONFIG=flow/compact.mk FLOW_SYNTH=$(ECO_SYNTH_DIR) FLOW_WORK=$(COMPACT_FLOW) \
+	EQUIV_DIR=$(COMPACT_WORK)/equiv CHECKS_DIR=$(COMPACT_WORK)/checks SIGNOFF_NAME=$(COMPACT) \
+	IR_SOURCES=signoff/$(COMPACT).ir_sources.toml LIMITS=signoff/$(COMPACT).limits.toml \
+	ACTIVITY_SCRIPT=$(ECO_SRC)/flow/ir_activity.py ACTIVITY_SOURCES=$(ECO_SRC)/patched \
+	VIEWS_COMMITTED=views/release_2.0
+
+compact-%: FORCE
+	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
+
+# Copy the derivative's layout picture for a commit
+compact-update-picture: compact-picture
+	cp $(COMPACT_FLOW)/ester_dft.png doc/ester_dft_compact.png
+
 # Continuous integration
-CI_STEPS := ci-function ci-eco-function ci-bench ci-place ci-equiv ci-early ci-floorplan
-CI_FLOW_WORK := build/ci/flow
+# CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
+# once, and the derivative's layout through placement. Releases 1.0 and 1.1
+# are laid out and judged by make signoff alone.
+CI_STEPS := ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan
+CI_PLACED_DEF := $(COMPACT_FLOW)/placed/$(TOP).def
 
 # Steps after the placement need its exported design, so they count as
 # failed unrun when the flow did not get that far.
@@ -492,9 +553,9 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
-		if [[ $$step =~ ^ci-(equiv|early|floorplan)$$ ]] && [ ! -s $(CI_FLOW_WORK)/placed/$(TOP).def ]; then \
+		if [[ $$step =~ ^ci-(equiv|early|floorplan)$$ ]] && [ ! -s $(CI_PLACED_DEF) ]; then \
 			failed=$$((failed + 1)); echo "== $$step FAILED: not run, the flow did not place the design"; \
-		elif $(MAKE) --no-print-directory $$step FLOW_WORK=$(CI_FLOW_WORK); then \
+		elif $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); echo "== $$step passed"; \
 		else \
 			failed=$$((failed + 1)); echo "== $$step FAILED"; \
@@ -503,26 +564,26 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 .PHONY: $(CI_STEPS)
-# The testbench's checks on the RTL, with coverage and mutants
-ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
-
-# The same checks on the patched RTL and testbench of release 1.1, every
+# The testbench's checks on the patched RTL, with coverage and mutants, every
 # supported length among its runs
-ci-eco-function: eco-src
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/eco_function
+ci-function: eco-src
+	signoff run signoff/$(COMPACT).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 
-ci-place: place synth
-	@cat $(SYNTH_DIR)/stats.json
+# The patched testbench with the team's simulator
+ci-bench: eco-src
+	$(PYTHON) $(ECO_SRC)/tb/run.py --simulator tools
 
-ci-equiv: equiv
+ci-place: compact-place
+	@cat $(ECO_SYNTH_DIR)/stats.json
 
-ci-early: early
+ci-equiv: compact-equiv
 
-ci-floorplan: $(PLACED_DEF)
-	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt
+ci-early: compact-early
 
-ci-bench: bench
+ci-floorplan: compact-placed-floorplan
+
+placed-floorplan: $(PLACED_DEF)
+	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG)
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/ci
+	rm -rf build/synth build/flow build/equiv build/ci build/eco build/compact

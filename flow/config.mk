@@ -63,6 +63,10 @@ export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_post.tcl
 export HOLD_SLACK_MARGIN ?= 15
 
+# Bins of 20 um around a port register in which the tree step looks for a
+# leaf nearer the mean clock arrival
+export PORT_REGISTER_SEARCH_RINGS = 1
+
 # Routing: signals on M1 to M7, M8 and M9 carry the chip's power grid.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

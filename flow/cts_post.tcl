@@ -391,7 +391,9 @@ proc ungated_leaf {net} {
 # the leaf net of a register nearby whose clock comes nearer it. The
 # registers' own leaf is chosen for the registers around it, such as a
 # bank's request registers at a chain end, and one more sink does not load
-# another leaf measurably. Both corners must come nearer the mean.
+# another leaf measurably. Both corners must come nearer the mean. The search
+# looks at the bins of 20 um next to the register's own first, and goes out
+# a bin further, up to PORT_REGISTER_SEARCH_RINGS, only while it finds none.
 foreach scene {slow fast} {
   set ::arrival_of($scene) [dict create]
   foreach name $clock_registers {
@@ -407,6 +409,7 @@ proc port_gap {name} {
   }
   return $gap
 }
+set rings $::env(PORT_REGISTER_SEARCH_RINGS)
 set moved 0
 foreach name $port_registers {
   set gap [port_gap $name]
@@ -420,20 +423,29 @@ foreach name $port_registers {
   set row [expr {$y / (20 * $dbu)}]
   set choice ""
   set chosen_gap [expr {$gap - 5.0}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {![dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
-        continue
-      }
-      foreach other [dict get $bins [expr {$column + $dx}],[expr {$row + $dy}]] {
-        set net [[$other findITerm CLK] getNet]
-        if {$net eq [$clock_pin getNet] || [$other getName] in $port_registers || ![ungated_leaf $net]} {
+  for {set ring 1} {$ring <= $rings && $choice eq ""} {incr ring} {
+    set offsets {}
+    for {set offset [expr {-$ring}]} {$offset <= $ring} {incr offset} {
+      lappend offsets $offset
+    }
+    foreach dx $offsets {
+      foreach dy $offsets {
+        if {$ring > 1 && abs($dx) < $ring && abs($dy) < $ring} {
           continue
         }
-        set other_gap [port_gap [$other getName]]
-        if {$other_gap < $chosen_gap} {
-          set choice $net
-          set chosen_gap $other_gap
+        if {![dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
+          continue
+        }
+        foreach other [dict get $bins [expr {$column + $dx}],[expr {$row + $dy}]] {
+          set net [[$other findITerm CLK] getNet]
+          if {$net eq [$clock_pin getNet] || [$other getName] in $port_registers || ![ungated_leaf $net]} {
+            continue
+          }
+          set other_gap [port_gap [$other getName]]
+          if {$other_gap < $chosen_gap} {
+            set choice $net
+            set chosen_gap $other_gap
+          }
         }
       }
     }
