@@ -53,6 +53,21 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "in scan shift scan_mode bypasses the reset synchronizers, so each reset port drives its own domain directly and is timed as an input of that domain"
 
+# The release 1.1 netlist builds the core's port reset, scan_mode ? ~rst_n :
+# stage_2 | stage_3 in the RTL, as ~((s2n & s3n & ~scan_mode) | (rst_n &
+# ((s2n & s3n) | scan_mode))), where s2n and s3n are the inverted stages. With
+# scan_mode at 0 the second term is rst_n & s2n & s3n, which the first term
+# covers, so rst_n cannot change the port reset in func mode, but case
+# analysis does not cut it. Release 1.1 keeps release 1.0's form of this cone,
+# which case analysis cuts.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_registers.*", "u_input_port.ready_copy", "u_input_port.s_axis_tready", "u_output_port.m_axis_tlast",
+      "u_output_port.m_axis_tvalid", "u_output_port.output_valid"]
+modes = ["func"]
+reason = "rst_n reaches these port registers only through the port reset's scan bypass, whose term in func mode is covered by the synchronizer's own term (stages 2 and 3), so it cannot change them; the equiv and rtl checks prove the netlist equal to the RTL, in which scan_mode at 0 selects stage_2 | stage_3"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
