@@ -73,7 +73,12 @@ FLOW_RUN = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
-FLOW_INPUTS = $(FLOW_NETLIST) $(SDC) $(sort $(filter-out %.pyc,$(shell find flow -type f)))
+# The layout reads its settings, the constraints and the hook scripts. The
+# scripts of the checks and views are prerequisites of their own targets, so
+# a change to them, or to another layout's settings, starts no layout afresh.
+FLOW_NOT_READ := flow/check_flow.tcl flow/check_view_sdc.tcl flow/eco.tcl flow/picture.tcl flow/write_views.tcl
+FLOW_INPUTS = $(FLOW_NETLIST) $(SDC) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) \
+	$(sort $(filter-out $(FLOW_NOT_READ),$(wildcard flow/*.tcl)))
 
 $(FLOW_WORK)/inputs.stamp: FORCE $(FLOW_NETLIST)
 	$(call update_stamp,$(FLOW_INPUTS),"$(ROUTER_VERSION)" "flow $(FLOW_HOME)")

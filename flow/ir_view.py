@@ -127,10 +127,19 @@ def bumps(points):
             merged += group
         groups.append(merged)
     centres = [(sum(x for x, _ in group) / len(group), sum(y for _, y in group) / len(group)) for group in groups]
+    # Fit the pitch over the whole array, because the points of a pad lie on
+    # the straps under it and their centre can stand a few um off the pad's
     pitches = []
     for axis in (0, 1):
         rows = sorted({round(centre[axis]) for centre in centres})
-        pitches.append(min((b - a for a, b in zip(rows, rows[1:])), default=None))
+        if len(rows) < 2:
+            pitches.append(None)
+            continue
+        mean_index = (len(rows) - 1) / 2
+        mean_row = sum(rows) / len(rows)
+        slope = sum((index - mean_index) * (row - mean_row) for index, row in enumerate(rows)) \
+            / sum((index - mean_index) ** 2 for index in range(len(rows)))
+        pitches.append(round(slope))
     return len(groups), pitches
 
 
