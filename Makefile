@@ -103,6 +103,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(FLOW_RUN) $(abspath $@) $(abspath $(RESULTS))/6_final.def $(abspath $(RESULTS))/6_final.v
 
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds ;
+
 # Export and check the placed design
 # The export stands even where a check fails, so that the later steps can run.
 $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED)/check.log &: $(RESULTS)/3_place.odb flow/check_flow.tcl
