@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-worked concrete cases through it. A second review of the plan and the requirements
+The plan was reviewed before design work, apart from its writing, by working concrete
+cases through it. A second review of the plan and the requirements
 added R13 to R18, and a review of the first clean-checkout sign-off run added R19 to
 R23. A reading of the released RTL of release 1.0 against the interface and the
 specification added E1 to E5, which release 1.1 corrects by an ECO. Each row gives the failing case, its severity, the fix now in the
@@ -258,3 +258,119 @@ by their plusargs (``test=lengths`` and so on).
      - test gap
      - The vector generator writes a case for every supported length.
      - ``test=every_length``, all 53 lengths bit-exact
+
+Compact derivative
+------------------
+
+A review of the plan of release 2.0, the compact derivative, added C1 to C5. A second
+review of the plan as written into the specification, against the requirements,
+added C6 to C10, and the first sign-off of its layout added C11. The fixes are in the specification, section Compact derivative
+(release 2.0), and in the integration notes, section Release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the bumps 50 um apart, 16 um pads and the VSS rows 25 um above the VDD
+       rows, a die 176.04 um high holds 3 rows and a die 256.23 um wide 5 columns of
+       each rail. That gives 15 bumps per rail, not 20, and neither SRAM row has a
+       bump row of both rails over it.
+     - serious
+     - Each rail is fed at 15 bumps, where ``flow/ir_sources.py`` puts them.
+     - the feed points written from the routed DEF of release 2.0
+       (``signoff/ester_dft_compact.ir_sources.toml``), listed with their count in
+       the specification
+   * - C2
+     - The drop estimate was judged against 3% instead of the block's 2.0% share.
+       Scaled by the current per bump, the release grid drops 2.3% to 2.9% with this
+       feed, and the study at global route gave 2.78% on VDD and 2.66% on VSS.
+     - serious
+     - The grid was planned again for the 15-bump feed before the routed layout and
+       weighed against routability. M8 and M9 go to a 5.2 um pitch.
+     - sign-off's ``ir`` check on release 2.0 with its own feed, against the 2.0% of
+       the specification
+   * - C3
+     - A third sign-off run beside the two of releases 1.0 and 1.1 would need 46 to
+       63 GB of the build machine's 47 GB.
+     - moderate
+     - At most two sign-off runs go at once. The layout and activity runs of release
+       2.0 go alongside them.
+     - a clean-checkout ``make signoff``, with its time and peak memory in the run
+       record
+   * - C4
+     - The floorplan check's window of 40% to 52% would fail release 2.0 at about
+       58%, and CI would grow with the function checks repeated for release 2.0.
+     - moderate
+     - Release 2.0 has its own window (54% to 66%) and target density. CI runs the
+       function checks once for the RTL and testbench that releases 1.1 and 2.0
+       share.
+     - CI on the placed design of release 2.0, seen to fail once on a placement
+       outside the window
+   * - C5
+     - 81 APB pins and 38 trace pins at 0.144 um need 17.0 um, more than the 14 um
+       gap west of T0.
+     - moderate
+     - The APB pins pass through the gap and the trace pins stand over T0 on M5, as
+       in release 1.0.
+     - the floorplan check's pin-edge and span tests on release 2.0
+   * - C6
+     - Nothing held the block to its 2.0% share of the drop. Sign-off holds each rail
+       to the specification's 3%, so the release grid with 15 bumps (2.78% and 2.66%
+       in the study) would pass and leave the chip grid 0.2% instead of its 1.0%.
+     - moderate
+     - An own check, ``ir_share``, holds the IR view's worst drop on each rail to
+       2.0% for every release.
+     - ``make own-check-ir_share`` in each release's sign-off branch. It fails at a
+       share of 1.8% on the release 1.1 view (VDD 1.89%).
+   * - C7
+     - The 15 bumps per rail assume that the chip's bump array is centred on the
+       block. With pad centres 240.23 um apart at most, five columns fit only when
+       the first lies 8.0 to 48.23 um from the west die edge, modulo 50 um. An
+       instance at a pitch of 276.23 um gets its first column 1.885 um from its edge
+       and only four full columns, 12 bumps per rail.
+     - moderate
+     - The integration notes give the alignment window of the bump columns, and the
+       drop of the worst alignment outside it.
+     - a drop study of release 2.0 fed at four columns (run record of release 2.0)
+   * - C8
+     - The requirements want every cell to serve the function, while the plan adds
+       616 spare cells that serve none.
+     - moderate
+     - None to the plan. The derivative's plan asks for spare gates, so that a later
+       metal-only change finds one nearby. They are tied off, take about 0.5% of the
+       cell area, and are counted apart from the function in the run record.
+     - the spare-cell count in the placement log (``FLW-0982``) and the run record
+   * - C9
+     - The integration notes described only release 1.1, whose outline, M9 pitch,
+       bump count and pin spans all differ from those of release 2.0. A top level
+       that aligned its grid from them would use the wrong strap pitch.
+     - minor
+     - The integration notes have a section for release 2.0, from its own views.
+     - ``views/release_2.0/`` (``pins.csv``, LEF), judged by sign-off's ``rebuilt``
+   * - C10
+     - The specification gave 818 flip-flops for each ``clk`` chain, while 15 chains
+       of 13,772 ``clk`` sinks hold 917 or 918.
+     - minor
+     - The Scan section gives 917 or 918, and the section on release 2.0 its own
+       lengths.
+     - ``views/release_2.0/scan_chains.tsv`` and ``make own-check-scan_shift``
+   * - C11
+     - Laid out whole, the release 1.1 netlist lets ``rst_n`` reach 270 port
+       registers of the core in ``func`` mode through its port reset, which
+       synthesis builds with a term that the synchronizer's own term covers. Case
+       analysis does not cut it, and the crossing check failed. Release 1.1 kept
+       release 1.0's form of that cone.
+     - moderate
+     - None to the design, since the RTL is locked and synthesis with the port
+       reset kept as a node built the same term. The sign-off configuration of
+       release 2.0 lists these crossings in ``func`` mode, with the cover as its
+       reason, and the ``equiv`` and ``rtl`` checks prove the netlist equal to the
+       RTL.
+     - sign-off ``crossings``, ``equiv`` and ``rtl`` on release 2.0 (run record of
+       release 2.0)

@@ -1,14 +1,18 @@
 Integration notes
 =================
 
-``ester_dft`` is a flat ASAP7 block of 292.950 x 199.800 um, clocked at 1.10592 GHz on
-``clk`` with an APB port on ``pclk``. The accelerator's top level carries four
-instances of it. These notes tell you how to place, clock, power, reset and test
-each instance, and which views to take.
+``ester_dft`` is a flat ASAP7 block, clocked at 1.10592 GHz on ``clk`` with an APB
+port on ``pclk``. The accelerator's top level carries four instances of it. These
+notes tell you how to place, clock, power, reset and test each instance, and which
+views to take.
 
-These notes describe release 1.1. Every figure here comes from the release run,
-``make signoff`` on a clean checkout of commit 476c415 with the ECO's branch run
-again at bd7c2a6, and its views, unless it names release 1.0.
+The notes cover release 1.1, a block of 292.950 x 199.800 um, and release 2.0, the
+same RTL laid out afresh in 256.230 x 176.040 um. Your top level can take release 2.0
+in place of release 1.1 where area counts. The section Release 2.0 gives what differs
+for it, and the other sections describe release 1.1. Every figure of release 1.1
+comes from the release run, ``make signoff`` on a clean checkout of commit 476c415
+with the ECO's branch run again at bd7c2a6, and its views, unless it names release
+1.0. The figures of release 2.0 come from its released layout and its views.
 
 Release 1.1
 -----------
@@ -48,6 +52,177 @@ are now cleared by the APB reset and kept through a core reset, so a host that l
 the twiddle tables must write ``TW_ADDR`` after an APB reset, as the loading sequence
 does anyway. The text views of release 1.0 stay under ``views/release_1.0/``, and
 ``make signoff`` still rebuilds and judges release 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is the RTL of release 1.1 laid out afresh in a smaller outline, so its
+placement, clock trees, scan stitching and power grid are new (see the
+specification, section Compact derivative (release 2.0)). Its ports, function,
+registers, resets, clocks and constraints are those of release 1.1. The sections
+Clocks, Port budgets, Resets and Scan therefore hold for it, with the figures below
+where they differ. The ``ID`` register reads 0xE5D0_0401, the same value as in
+release 1.1, so a host cannot tell release 2.0 from release 1.1 by it.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+==============  ===========================  ===========================
+Figure          Release 1.1                  Release 2.0
+==============  ===========================  ===========================
+Die             292.950 x 199.800 um         256.230 x 176.040 um
+Core            2.160 2.160 290.790 197.640  2.160 2.160 254.070 173.880
+==============  ===========================  ===========================
+
+The pins keep the edges, layers, pitches, sizes and order of release 1.1 (see Pins),
+and the stream pins are again centred on the core's mid-height. Only their positions
+differ. ``pins.csv`` of release 2.0 gives every pin.
+
+=====  =======================================  =====  ========  ===================
+Edge   Ports                                    Layer  Pitch     Span (um)
+=====  =======================================  =====  ========  ===================
+West   ``s_axis_*`` (39 pins)                   M4     0.192 um  y 84.396 to 91.692
+East   ``m_axis_*`` (44 pins)                   M4     0.192 um  y 83.868 to 92.124
+North  ``apb_*`` (81 pins)                      M5     0.144 um  x 113.052 to 124.572
+North  ``trace_*`` (38 pins)                    M5     0.144 um  x 131.532 to 136.860
+South  clock, reset and scan ports (38 pins)    M5     0.144 um  x 116.172 to 121.500
+=====  =======================================  =====  ========  ===================
+
+Power grid and bump feed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are again the M9 straps. M8 and M9 now run at a 5.2 um pitch, with
+straps 1.6 um wide and 1.0 um apart at an offset of 2.5 um, so there is one VDD and
+one VSS strap in every 5.2 um of the block's width. The abstract has 48 of each, from
+y 2.151 to 173.889 um, with the VDD straps centred at x = 7.26 um plus multiples of
+5.2 um and the VSS straps at 4.66 um plus multiples of 5.2 um. The section Four
+instances was worked out for the 10 um pitch of release 1.1, and its rule on
+orientations has not been worked through again for this pitch.
+
+The block's drop is analysed with each rail fed at 15 bumps, five columns by three
+rows at a 50 um pitch, as ``signoff/ester_dft_compact.ir_sources.toml`` places them.
+Each 16 um pad feeds the straps of its rail within 8 um of its column. That is three
+straps of each rail, and four VDD straps under the middle column.
+
+=====  ==========  ============================  =============================
+Rail   Bumps       Columns (pad centres)         Rows (pad centres)
+=====  ==========  ============================  =============================
+VDD    15 (5 x 3)  x 29.36, 79.36, 129.36,       y 25.52, 75.52 and 125.52 um
+                   179.36 and 229.36 um
+VSS    15 (5 x 3)  the same                      y 50.52, 100.52 and 150.52 um
+=====  ==========  ============================  =============================
+
+The block keeps its 2.0% share of the specification's 3% limit on each rail, and your
+grid keeps 1.0%. The table gives the block's worst drop from ``ir_summary.txt`` of
+release 2.0, the project's own IR view, at 170.2 mW of the workload's shared-carrier
+traffic. Like every power and drop figure of the block it is an estimate (see
+Power). The worst drops lie at SRAM supply pins, in the north row on VDD and in the
+south row on VSS. Sign-off analyses the drop with its own simulation and extraction,
+and its figures are in the run record of release 2.0.
+
+=====  ==================  ====================
+Rail   Block's worst drop  Left to the chip grid
+=====  ==================  ====================
+VDD    1.70% (11.92 mV)    1.0% (block at 2.0%)
+VSS    1.60% (11.23 mV)    1.0% (block at 2.0%)
+=====  ==================  ====================
+
+The feed assumes that your bump columns fall as the table shows. Five columns fit over
+the block only when your first bump column lies 8.0 to 48.23 um from the block's west
+die edge, modulo 50 um, and outside that window only four full columns stand over it.
+A drop study on the routed block with the first column 1.885 um from the west edge,
+which leaves four full columns and 12 bumps per rail, gave 1.81% on VDD and 1.70% on
+VSS, against 1.70% and 1.60% with the feed above. It ran at the typical corner
+with the workload's activity of release 1.1 and 4 mW for each SRAM, so its figures
+are estimates too. By that study the block stays within its share at any alignment of
+the bumps. Note that it analysed this one alignment outside the window.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The clocks, their periods and the port budgets are those of release 1.1, and the
+constraint views differ from those of release 1.1 only in the registers that stand
+for the mean clock arrivals. The trees are new, so the arrivals differ.
+
+==========================================  ========  ========
+Figure                                      SS        FF
+==========================================  ========  ========
+``clk`` mean arrival at the registers       254.8 ps  153.2 ps
+``pclk`` mean arrival at the registers      124.4 ps  76.7 ps
+==========================================  ========  ========
+
+These are the project's clock-tree figures on the routed block, with the flow's
+parasitics and no derates. Sign-off's, with its own parasitics and derates, can
+differ slightly. The timing models carry each clock's shortest and longest tree path
+from its pin, not the mean. Every port register lies within 25.7 ps of its clock's
+mean arrival at SS and within 12.5 ps at FF.
+
+The scan chains keep their number (16), ports, clocks, lengths (917 or 918
+flip-flops on ``clk``, 78 on ``pclk``) and the polarity at each ``scan_out``. They
+were stitched afresh in the new placement, however, so most flip-flops lie in
+another chain or at another position than in release 1.1. Generate your patterns
+from ``scan_chains.tsv`` of release 2.0.
+
+Views and targets
+~~~~~~~~~~~~~~~~~
+
+Every view of release 2.0 is new. The text views are committed under
+``views/release_2.0/``. The GDS, the netlist and the SPEF files are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - View
+     - Where
+     - Against release 1.1
+   * - ``ester_dft.lef``
+     - ``views/release_2.0/``
+     - new outline, pins and straps
+   * - ``ester_dft_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``views/release_2.0/``
+     - new trees and parasitics
+   * - ``ester_dft_func.sdc``, ``ester_dft_shift.sdc``
+     - ``views/release_2.0/``
+     - new registers for the mean arrivals
+   * - ``pins.csv``
+     - ``views/release_2.0/``
+     - new positions
+   * - ``scan_chains.tsv``
+     - ``views/release_2.0/``
+     - new order within the chains
+   * - ``ir_summary.txt``
+     - ``views/release_2.0/``
+     - new feed and figures
+   * - ``ester_dft.gds``, ``ester_dft.v``, ``ester_dft_SS.spef``,
+       ``ester_dft_FF.spef``
+     - ``build/compact/flow/views/``
+     - new
+
+``make compact-final`` builds the routed block of release 2.0 in ``build/compact/``.
+``make compact-views`` writes every view from it into ``build/compact/flow/views/``,
+the IR view from the workload's activity on the routed netlist of release 2.0.
+``make compact-update-views`` copies the text views to ``views/release_2.0/``. As for
+release 1.1, sign-off fails where a committed view differs from the one just built.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries 56 groups of spare cells for metal-only changes (see the
+specification, section Compact derivative (release 2.0), Spare cells). They are
+placed and fixed, their inputs are tied low and their outputs are left open, and
+they hold no flip-flop. The routed netlist names them ``spare_N_*``, with the tie
+net of group N as ``spare_N_low``.
+
+Limits of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+The estimates and gaps that Not checked lists apply to release 2.0 as well. In
+addition, sign-off of release 2.0 lists the paths from ``rst_n`` to the 270 registers
+on the core's port reset as an exception and prints them as not verified. Synthesis
+builds that reset with a term that the synchronizer's own term covers, so ``rst_n``
+cannot change it while ``scan_mode`` is 0, and equivalence proves the netlist equal
+to the RTL.
 
 Views
 -----

@@ -13,7 +13,10 @@ This specification describes release 1.1, which corrects four faults of release 
 in the input buffer and the APB crossing (the interface description, section Errata of
 release 1.0). Release 1.1 is an ECO on the routed block of release 1.0, so the
 floorplan and the figures of the layout sections below are those of release 1.0
-unless a section says otherwise.
+unless a section says otherwise. The specification also describes release 2.0, the
+compact derivative, in the section Compact derivative (release 2.0). Release 2.0 lays
+out the release 1.1 RTL afresh in a smaller outline, and that section gives its
+layout.
 
 The reference for the index maps is the paper on mixed-radix variable-point DFT for
 TD-LTE uplink transform precoding, sections on the Good-Thomas algorithm and on the
@@ -945,8 +948,8 @@ The chains are built by the layout in three steps:
 3. After the clock tree, the chains are reordered so that the flip-flops of one clock
    leaf follow each other. Only the order within a chain changes.
 
-In the latest layout run the ``clk`` chains hold 818 flip-flops each and the ``pclk``
-chain 78. The reorder left 630 leaf changes along the chains, as many as before.
+In the release 1.0 layout the ``clk`` chains hold 917 or 918 flip-flops each and the
+``pclk`` chain 78. The reorder left 630 leaf changes along the chains, as many as before.
 
 In ``shift`` the block is timed with ``scan_en`` and ``scan_mode`` at 1, and the
 layout also times the shift paths at the core period (the ``flow`` mode).
@@ -957,3 +960,281 @@ simulator and compares them at each scan output. On the first routed run's netli
 sixteen chains matched the list and shifted with no wrong or unknown bit
 (``build/checks/run_final/scan_shift.log``). The latest run's netlist has not been
 checked yet.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is a smaller layout of release 1.1 for the accelerator's top level. It has
+the function, clocks, modes, ports, pin edges and limits of release 1.1, except that
+the specification's limit on the die area is 45,107 um2. It is not an ECO. The release
+1.1 RTL and testbench (``rtl/`` with ``eco/rtl.patch``, ``tb/`` with ``eco/tb.patch``)
+are laid out afresh, starting from the release 1.1 synthesized netlist. Releases 1.0
+and 1.1 stay buildable and signed off as they are.
+
+Release 2.0 is built in ``build/compact``. ``make compact-NAME`` runs the release's
+target NAME on the derivative, for example ``make compact-place``,
+``make compact-final`` or ``make compact-views``. Sign-off judges it with
+``signoff/ester_dft_compact.toml``, whose limits are in
+``signoff/ester_dft_compact.limits.toml``. Its layout settings are in
+``flow/compact.mk``, which includes ``flow/config.mk`` and overrides only what differs
+(see Settings below). No layout script is copied. The floorplan, macro, pin, grid and
+clock scripts find their objects by query and take the outline from the settings.
+
+The rest of this specification holds for release 2.0 as written. The measured figures
+of the other layout sections come from releases 1.0 and 1.1, and this section gives
+those of release 2.0 where they are known.
+
+Outline
+~~~~~~~
+
+The outline was derived before the first layout of release 2.0 and is fixed from then
+on. ``flow/floorplan_size.py --utilization 0.60`` sized it from the synthesized
+netlist at RTL freeze by the steps of Floorplan, Outline, with 60% in place of 46%.
+
+==============================  ==================================  ==================================
+Figure                          Release 1.0                         Release 2.0
+==============================  ==================================  ==================================
+Cell area                       10,568.6 um2                        10,564.7 um2
+Scan flip-flop growth           1,007.6 um2                         1,010.3 um2
+Tree and repair (15%)           1,736.4 um2                         1,736.3 um2
+Macros (18 ``fakeram_256x64``)  12,640.3 um2                        12,640.3 um2
+Starting utilization            46%                                 60%
+Core                            288.630 x 195.480 um (724 rows)     251.910 x 171.720 um (636 rows)
+Core aspect ratio               1.48                                1.47
+Die                             292.950 x 199.800 um (58,531 um2)   256.230 x 176.040 um (45,107 um2)
+Band between macro rows         111.5 um                            87.72 um
+==============================  ==================================  ==================================
+
+The cells, flip-flop growth, repair and macros come to 25,951.6 um2. The die of
+release 2.0 is 45,106.7 um2, 23% less than that of release 1.0.
+
+Macro rows and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macro rows keep the order, orientations, gaps (8, 2, 8, 14, 2, 8, 2 and 8 um) and
+2 um halos of release 1.0 (see Floorplan, Macro rows). They stand flush with the north
+and south core edges and are centred, so each row of 202.48 um leaves 24.7 um of core
+at each end. The read path of the farthest bank shortens only from about 211 um to
+about 200 um, so the bank stages should keep about the margins of the release run (see
+Timing budgets, Bank stages).
+
+The routed standard cells, about 12,400 um2, must fit into about 25,000 um2 of free
+core in the band, the row ends and the channels. That is about 50% of the free core,
+against about 32% in release 1.0, or about 58% of the core with the macros counted.
+In the released layout the placement reported 24,855 um2 of design area, 57% of the
+core. The floorplan check counts 57.5% of the core in cells, taps and macros after
+placement, and the outline check 58.8% after routing.
+
+============================================  ===========  ===========
+Figure                                        Release 1.0  Release 2.0
+============================================  ===========  ===========
+Routed standard cells in the free core        about 32%    about 50%
+Target density of global placement            0.45         0.60
+Utilization window of the floorplan check     40% to 52%   54% to 66%
+============================================  ===========  ===========
+
+The floorplan check counts cells, taps and macros against the core and takes its
+window from the settings file of the layout that it checks.
+
+Pins
+~~~~
+
+The pins keep the edges, layers, pitches and order of release 1.0 (see Floorplan,
+Pins). The table gives the spans in release 2.0.
+
+=====  ==================================================  =====  ========  =======================
+Edge   Ports                                               Layer  Pitch     Span
+=====  ==================================================  =====  ========  =======================
+West   ``s_axis_*`` (39 pins)                              M4     0.192 um  y 84.396 to 91.692 um
+East   ``m_axis_*`` (44 pins)                              M4     0.192 um  y 83.868 to 92.124 um
+North  ``apb_*`` (81 pins)                                 M5     0.144 um  x 113.052 to 124.572 um
+North  ``trace_*`` (38 pins)                               M5     0.144 um  x 131.532 to 136.860 um
+South  ``scan_in``, then ``scan_en``, ``rst_n``, ``clk``,  M5     0.144 um  x 116.172 to 121.500 um
+       ``pclk``, ``presetn``, ``scan_mode``, then
+       ``scan_out`` (38 pins)
+=====  ==================================================  =====  ========  =======================
+
+The streams are centred on the core's mid-height, 88.0 um. The APB pins pass through
+the 14 um gap west of T0, and the clock, reset and scan pins through the gap west of
+T1. The 81 APB pins and the 38 trace pins would need 17.0 um together at 0.144 um,
+more than the gap, so the trace pins stand over T0 as in release 1.0 and their wires
+cross it on M5 (the design review, row C5).
+
+Bump feed and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's bumps keep their 50 um pitch, their 16 um pads and the VSS rows 25 um above
+the VDD rows, centred on the die (see Power grid, Bump feed). The 176.04 um height of
+the die holds (176.04 - 16 - 25) // 50 + 1 = 3 rows of each rail, and its 256.23 um
+width holds (256.23 - 16) // 50 + 1 = 5 columns. Each rail therefore has 15 bumps,
+against 24 in release 1.0 (the design review, row C1).
+
+=====  ==========  ==================================  ===========
+Rail   Bumps       Rows (pad centres)                  Release 1.0
+=====  ==========  ==================================  ===========
+VDD    15 (5 x 3)  y 25.5, 75.5 and 125.5 um           24 (6 x 4)
+VSS    15 (5 x 3)  y 50.5, 100.5 and 150.5 um          24 (6 x 4)
+=====  ==========  ==================================  ===========
+
+``flow/ir_sources.py`` (``make compact-ir-sources``) takes the bumps from the routed
+DEF and snaps the columns to the straps, so that every pad covers at least two straps
+of its rail. It writes the feed to ``signoff/ester_dft_compact.ir_sources.toml``. No
+VDD row lies over the north SRAM row (y 131.9 to 173.9 um) and no VSS row over the
+south one (y 2.2 to 44.2 um), although the SRAMs draw about 128 mW of the block's
+171.7 mW.
+
+The block keeps its 2.0% share of the specification's 3% limit on each rail, so the
+chip grid keeps its 1.0%. Because the release grid exceeds that share with 15 bumps,
+the grid was planned again before the routed layout. A drop study at global route of
+the first layout in the new outline compared the grids below. It ran at the typical
+corner with the workload's activity of the routed netlist of release 1.1, and with
+4 mW added to each SRAM. The SRAM has a typical-only model without power, so the
+figures are estimates. All the worst drops lie at SRAM supply pins, in the north row
+for VDD and in the south row for VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Grid (M5 to M7 as in release 1.0 unless named)
+     - VDD worst drop
+     - VSS worst drop
+   * - Release 1.0 grid with 24 bumps, on the routed block of release 1.1 (its
+       sign-off gave 1.73% and 1.83%)
+     - 1.89%
+     - 1.69%
+   * - Release 1.0 grid with 15 bumps, release 2.0 layout
+     - 2.78%
+     - 2.66%
+   * - M8 and M9 1.6 um wide, 1.0 um apart, at 5.2 um pitch
+     - 1.70%
+     - 1.60%
+   * - The same, with M7 at 7.2 um pitch
+     - 1.54%
+     - 1.47%
+   * - M8 and M9 2.0 um wide at 6.0 um pitch
+     - 1.57%
+     - 1.52%
+   * - Sign-off, release 2.0 run, with the grid chosen below and the feed above
+     - see the release 2.0 run record
+     - see the release 2.0 run record
+
+The drop comes from the current that each SRAM row draws along the M9 straps from the
+nearest bump row of its rail, 25 to 48 um away. M8 and M9 carry no signals, so
+doubling their strap density costs no routing track in the denser band, which denser
+M7 straps would. Release 2.0 therefore keeps M5 to M7 of release 1.0 and sets the M8
+and M9 straps at 5.2 um pitch instead of 10.0 um. Denser or wider M5 to M7 straps had
+been expected, but the study showed that the top straps set the drop. The straps stay
+1.6 um wide, the width that has passed the layout checks in release 1.0. Straps of
+2.0 um were not taken because no release has passed the rule deck with them.
+
+=====  ==========  ==========  =========  =========  ============================
+Layer  Width (um)  Spacing     Pitch      Offset     Release 1.0
+=====  ==========  ==========  =========  =========  ============================
+M5     0.12        0.072 um    2.7 um     0.3 um     the same
+M6     0.288       0.096 um    5.4 um     0.513 um   the same
+M7     0.544       0.544 um    10.8 um    2.7 um     the same
+M8     1.6         1.0 um      5.2 um     2.5 um     1.6 um apart, 10.0 um pitch
+M9     1.6         1.0 um      5.2 um     2.5 um     1.6 um apart, 10.0 um pitch
+=====  ==========  ==========  =========  =========  ============================
+
+The M1 and M2 rails, the vias and the SRAM connections are those of Power grid.
+Sign-off's ``ir`` check on the routed release 2.0, fed at its own bumps, decides
+whether the grid meets the block's 2.0% (the design review, row C2).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries groups of spare cells for metal-only changes.
+``flow/spare_cells.tcl`` places them right after the power grid, fixed and marked
+don't-touch, so placement, repair and the clock tree go round them. A group stands at
+each point of a 20 um grid centred on the core (12 columns by 8 lines) that falls in
+the band or in a row end, and never in a pin channel or a halo. This gives 56 groups,
+48 in the band and 8 in the row ends, and any point of the band lies within about
+14 um of a group.
+
+===========  =====
+Cell (LVT)   Count
+===========  =====
+TIELOx1      1
+INVx2        2
+NAND2x1      2
+NOR2x1       2
+AOI22x1      1
+OAI22x1      1
+XOR2x1       1
+BUFx4        1
+===========  =====
+
+A group is 4.0 um wide in one row. Its tie cell holds every input of the group low,
+and every output is left unconnected. The 56 groups take 60.4 um2, about 0.5% of the
+standard-cell area. Spare cells may take at most 1%. They are not part of the
+function, and the run record of release 2.0 gives the placed cell count with and
+without them.
+
+There is no spare flip-flop. It would be a register that the RTL lacks, which
+equivalence would have to except and the scan stitch would have to chain or leave out.
+A metal-only change that needs new state must therefore be reworked into spare gates
+without a storage element, or wait for a new layout.
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 22 28
+
+   * - Setting
+     - Release 1.0
+     - Release 2.0
+     - Reason
+   * - ``DIE_AREA``
+     - 0 0 292.950 199.800
+     - 0 0 256.230 176.040
+     - outline
+   * - ``CORE_AREA``
+     - 2.160 2.160 290.790 197.640
+     - 2.160 2.160 254.070 173.880
+     - outline
+   * - ``FLOORPLAN_UTILIZATION_TARGET``, ``FLOORPLAN_UTILIZATION_WINDOW``
+     - 46, 40 52
+     - 60, 54 66
+     - sizing and the floorplan check's window
+   * - ``PLACE_DENSITY``
+     - 0.45
+     - 0.60
+     - density of the smaller band
+   * - ``PDN_M8_STRAPS``, ``PDN_M9_STRAPS`` (width, spacing, pitch, offset)
+     - 1.6 1.6 10.0 2.5
+     - 1.6 1.0 5.2 2.5
+     - bump feed
+   * - ``POST_PDN_TCL``, ``SPARE_CELL_PITCH``, ``SPARE_CELL_GROUP``
+     - not set
+     - ``flow/spare_cells.tcl``, 20, the ten cells of a group besides its tie cell
+     - spare cells
+   * - ``PORT_REGISTER_SEARCH_RINGS``
+     - 1
+     - 2
+     - the pin channels reach 42 um from the band, so a chain-head request register
+       at a channel's foot can have no earlier leaf within one 20 um bin
+
+Everything else is set as in release 1.0: the halos, the signal layers M2 to M7 with
+M8 and M9 for power, the clock tree, scan, the hold margin and the thread count. The
+clock tree is built as described in Clock tree, so each SRAM clock pin leads its
+bank's request registers by about 60 ps and every port register must lie within 30 ps
+of its clock's mean arrival. The tree step looks for a nearer leaf for a port register
+in the bins next to it first, and goes out to the second ring of bins only where it
+finds none, so release 1.0's tree is the same with either setting. The scan chains are
+stitched as in release 1.0, and in release 2.0 the ``clk`` chains again hold 917 or
+918 flip-flops and the ``pclk`` chain 78.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``make signoff`` judges releases 1.0, 1.1 and 2.0. At most two sign-off runs go at
+once, because one run peaks at about 21 GB on the 47 GB build machine. The layout and
+activity runs of release 2.0 go alongside them (the design review, row C3).
+
+CI runs the function checks once for the release 1.1 RTL and testbench, which release
+2.0 shares. It runs the flow of release 2.0 through placement, equivalence, the early
+sign-off and the floorplan check (the design review, row C4).
