@@ -476,6 +476,15 @@ ECO_OWN_CHECKS = "$(MAKE) --no-print-directory eco-logic" "$(MAKE) --no-print-di
 	"$(MAKE) --no-print-directory eco-frozen && cmp signoff/$(TOP)_eco.removed.toml $(ECO_REMOVED) \
 		&& echo 'PASS removed cells: the committed exceptions name exactly the cells that the ECO removed'"
 
+# Release 2.0's routed netlist proved equal to the RTL by the project's
+# equivalence chain, which stands in for sign-off's rtl check while that is
+# pending (signoff/pending)
+final-equiv:
+	rm -rf $(CHECKS_DIR)/equiv_final && mkdir -p $(CHECKS_DIR)/equiv_final
+	$(PROVE_EQUAL) $(FINAL_NETLIST) $(FLOW_NETLIST) $(FLOW_SYNTH)/hints $(FLOW_SYNTH)/rtl.f $(CHECKS_DIR)/equiv_final $(THREADS)
+
+OWN_CHECKS += $(if $(filter compact,$(BRANCH)),"$(MAKE) --no-print-directory final-equiv")
+
 # Own sign-off scripts, for what the sign-off command does not measure
 # A check passes only when it exits with 0 and prints its PASS line, so a
 # script that cannot run, or stops early, counts as failed.
@@ -508,7 +517,7 @@ SIGNOFF_PARASITICS := build/signoff/$(SIGNOFF_NAME)/parasitics
 own_check_farthest_bank_SS = CORNER=SS $(ROUTED_SESSION) SPEF_FILE=$(SIGNOFF_PARASITICS)/SS.spef $(RUN_ROUTER) scripts/farthest_bank.tcl
 own_check_farthest_bank_FF = CORNER=FF $(ROUTED_SESSION) SPEF_FILE=$(SIGNOFF_PARASITICS)/FF.spef $(RUN_ROUTER) scripts/farthest_bank.tcl
 
-.PHONY: own-checks $(addprefix own-check-,$(OWN_CHECK_NAMES))
+.PHONY: own-checks final-equiv $(addprefix own-check-,$(OWN_CHECK_NAMES))
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@passed=0; failed=0; for name in $(OWN_CHECK_NAMES); do \
