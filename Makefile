@@ -399,14 +399,17 @@ bench:
 OWN_CHECKS = "$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG)"
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-# Sign-off judges release 1.0 and the ECO, each with its own configuration,
-# on two branches that make runs side by side once the release layout is
-# built: each branch builds its views, runs the sign-off command, its timing
+# Sign-off judges release 1.0, the ECO (release 1.1) and release 2.0, each
+# with its own configuration, on three branches that make runs side by side
+# once their layouts are built: each branch builds its views, runs the sign-off command, its timing
 # ECO check and its own checks, and leaves its status behind. The views are
 # built first, so that sign-off holds the committed ones to them. Both
 # branches run to the end even where one fails, so that one run shows every
 # miss. Sign-off's own IR results join the hand-off views beside those of
-# make views. SIGNOFF_JOBS sets each sign-off run's jobs; one run peaks at
+# make views. A branch counts as signed off only where the sign-off command
+# ends SIGNOFF PASS; SIGNOFF OPEN, with items pending, does not count. make
+# signoff fails unless all three are signed off and their own checks pass.
+# SIGNOFF_JOBS sets each sign-off run's jobs; one run peaks at
 # about 21 GB.
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_LOGS := build/signoff_logs
@@ -423,7 +426,8 @@ signoff:
 	-@$(MAKE) --no-print-directory -j3 signoff-release signoff-eco signoff-compact
 	@failed=0; for branch in release:1.0 eco:1.1 compact:2.0; do \
 		result="1 -"; test -s $(SIGNOFF_LOGS)/$${branch%:*}.status && result=$$(cat $(SIGNOFF_LOGS)/$${branch%:*}.status); \
-		echo "signoff: release $${branch#*:} command status $${result% *}, $${result#* } own check groups failed"; \
+		verdict="not signed off"; [ "$${result% *}" = 0 ] && verdict="SIGNOFF PASS"; \
+		echo "signoff: release $${branch#*:} $$verdict, $${result#* } own check groups failed"; \
 		test "$$result" = "0 0" || failed=1; \
 	done; test $$failed -eq 0
 
@@ -438,7 +442,7 @@ in_signoff_slot = code=75; while [ $$code -eq 75 ]; do for slot in 1 2; do flock
 signoff-release: views $(PLACED)/passed
 	@mkdir -p $(SIGNOFF_LOGS); status=0; echo "signoff: $(LABEL), log in $(SIGNOFF_LOGS)/$(BRANCH).log"; \
 	{ $(call in_signoff_slot,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)); } > $(SIGNOFF_LOGS)/$(BRANCH).log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/$(BRANCH).log; \
+	cat $(SIGNOFF_LOGS)/$(BRANCH).log; grep -q '^SIGNOFF PASS ' $(SIGNOFF_LOGS)/$(BRANCH).log || status=1; \
 	mkdir -p $(VIEWS)/signoff_ir && cp build/signoff/$(SIGNOFF_NAME)/ir/*.csv build/signoff/$(SIGNOFF_NAME)/ir/*.log $(VIEWS)/signoff_ir/ || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	failed=0; for check in $(OWN_CHECKS); do \
@@ -450,7 +454,7 @@ signoff-eco: eco-synth eco-layout eco-views
 	@status=0; test -f $(ECO_SIGNOFF) || { echo "signoff: $(ECO_SIGNOFF) is missing"; status=1; }; \
 	echo "signoff: ECO, log in $(SIGNOFF_LOGS)/eco.log"; \
 	{ $(call in_signoff_slot,signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)); } > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/eco.log; \
+	cat $(SIGNOFF_LOGS)/eco.log; grep -q '^SIGNOFF PASS ' $(SIGNOFF_LOGS)/eco.log || status=1; \
 	mkdir -p $(ECO_VIEWS)/signoff_ir && cp build/signoff/$(TOP)_eco/ir/*.csv build/signoff/$(TOP)_eco/ir/*.log $(ECO_VIEWS)/signoff_ir/ || status=1; \
 	$(MAKE) --no-print-directory eco-timing-check || status=1; \
 	failed=0; for check in $(ECO_OWN_CHECKS); do \
