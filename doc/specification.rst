@@ -1115,9 +1115,11 @@ for VDD and in the south row for VSS.
    * - M8 and M9 2.0 um wide at 6.0 um pitch
      - 1.57%
      - 1.52%
-   * - Sign-off, release 2.0 run, with the grid chosen below and the feed above
-     - see the release 2.0 run record
-     - see the release 2.0 run record
+   * - Sign-off of the released layout of release 2.0, with the grid chosen below
+       and the feed above (release run on the clean build of commit ee25033, at
+       171.1 mW)
+     - 1.31%
+     - 1.25%
 
 The drop comes from the current that each SRAM row draws along the M9 straps from the
 nearest bump row of its rail, 25 to 48 um away. M8 and M9 carry no signals, so

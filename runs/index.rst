@@ -108,3 +108,51 @@ run is in this folder.
      - n/a
      - 0
      - 12,365
+   * - Release 2.0 (10), first layout
+     - global route, outline only
+     - +7.1 (flow's report)
+     - 0
+     - not timed
+     - 74 tracks on 72 edges, none short
+     - n/a
+     - 12,661 (58% with macros)
+   * - Release 2.0 (10), second layout
+     - GDS, with the grid and spare cells
+     - +8.3 (flow's report)
+     - 0
+     - no violation (flow's report)
+     - 69 tracks on 67 edges, none short
+     - 0
+     - not kept
+   * - Release 2.0 (10), second layout, sign-off
+     - sign-off up to DRC, views not built
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 0
+     - not kept
+   * - Release 2.0 (10), released layout
+     - GDS, port-register search of two bins
+     - +25.7 (flow's report)
+     - 0
+     - no violation (flow's report)
+     - 41 tracks on 38 edges, none short
+     - 0
+     - 12,784 (58.8% with macros)
+   * - Release 2.0 (10), clean-checkout ``make signoff``
+     - sign-off of all three releases, ``SIGNOFF OPEN`` on release 2.0 (``rtl``)
+     - +36.1 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - n/a
+     - 0
+     - 12,587 (sign-off)
+   * - Release 2.0 (10), release run
+     - ``SIGNOFF FAIL``: ``rtl`` only, 29 checks passed
+     - +36.1 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - n/a
+     - 0
+     - 12,587 (sign-off)

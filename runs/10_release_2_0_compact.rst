@@ -1,0 +1,285 @@
+Release 2.0: the compact derivative
+===================================
+
+Release 2.0 lays out the release 1.1 netlist (``build/eco/synth/ester_dft.v``) afresh
+in the outline of the specification's section Compact derivative (release 2.0), a die
+of 256.230 x 176.040 um against 292.950 x 199.800 um. Every layout below ran with
+eight threads. The layout flow takes about nine minutes from the netlist to GDS on
+this design, so each change was judged on a full layout, with global route and
+placement read first.
+
+First placement and global route
+--------------------------------
+
+The first layout took the outline alone, with the release grid and no spare cells,
+and the placement density raised to 0.60. It was judged at global route.
+
+.. code-block:: text
+
+   Design area 24796 um^2 57% utilization.
+   [INFO GRT-9038] Overflow: 74 tracks on 72 gcell edges, 0 edges short of tracks.
+   [INFO GRT-9011] Tightest area (161.9, 131.1) (164.2, 133.4) um: 104% of what
+                   detailed routing can fill; 0.1% of the die is above 100%.
+   global route report_worst_slack: worst slack max 7.13
+
+The overflow lies at two places only: the mouths of the 8 um channels between D4 and
+D5 (north row, y 130 um) and between D12 and D13 (south row, y 40 um), both on M3,
+M5 and M6, and inside the channel between D2 and D3. These are the pin channels of the
+banks nearest the lanes, and release 1.0 showed the same spots with 45 to 74 tracks
+of overflow and routed them without a DRC marker. The crossbar routes in this outline,
+so the placement was kept as it was.
+
+Power grid for the 15-bump feed
+-------------------------------
+
+The bump feed of the smaller die holds 15 bumps per rail (design review C1). A drop
+study on the database of the first layout at global route (typical corner, the
+activity of release 1.1's routed netlist in the workload, 4 mW added to each SRAM, an
+estimate) rebuilt the grid in place for each case and fed it at the bumps that
+``flow/ir_sources.py`` derives. The worst drops lie at SRAM supply pins in every
+case.
+
+====================================================  ========  ========
+Grid (M5 to M7 as release 1.0 unless named)            VDD       VSS
+====================================================  ========  ========
+Release 1.0 grid, 24 bumps, on release 1.1's block     1.89%     1.69%
+Release 1.0 grid, 15 bumps                             2.78%     2.66%
+M8 and M9 1.6 um wide at 5.2 um pitch                  1.70%     1.60%
+The same, M7 at 7.2 um pitch                           1.54%     1.47%
+M8 and M9 2.0 um wide at 6.0 um pitch                  1.57%     1.52%
+====================================================  ========  ========
+
+The first row repeats the release 1.1 figure of its IR view (1.89% and 1.69%), so the
+study reads as the release view does. The drop comes from the SRAM rows, which draw
+their current along the M9 straps from bump rows 25 to 48 um away. M8 and M9 carry no
+signals, so they went to a 5.2 um pitch at the 1.6 um width that release 1.0 has
+proved in the rule deck, and M5 to M7 stayed as released.
+
+On the routed database of the second layout below, the same study also moved the
+bump array to the worst alignment that a top level can give it (first column 1.885 um
+from the west edge, four full columns, 12 bumps per rail, design review C7). The drop
+rose from 1.70% and 1.60% to 1.81% and 1.70%, still within the block's 2.0%
+(estimate).
+
+Second layout: grid, spare cells, route
+---------------------------------------
+
+The second layout added the grid above and 56 spare-cell groups (``FLW-0982 56 spare
+groups of 11 cells placed 20.0 um apart, 60.4 um2``). Global route showed the same two
+channel mouths, with the same overflow, and placement was nearly met, so it went on to
+detailed routing.
+
+====================================  ==============  ==============
+Figure                                First layout    Second layout
+====================================  ==============  ==============
+Detailed placement WNS / TNS          -46.1 ps        -8.3 / -201 ps
+Global route overflow                 74 tracks       69 tracks
+Global route WNS / TNS                +7.1 ps         -6.5 / -217 ps
+Flow's final WNS / TNS                not routed      +8.3 / 0 ps
+Hold violations after the flow        not routed      0
+Router DRC markers                    not routed      0
+====================================  ==============  ==============
+
+Sign-off of this layout, without its views, passed every check it reached but two:
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 10 items passed
+         fail synchroniser/rst_n: rst_n to u_input_port.ready_copy: stage 1 of 2
+         (u_input_port.ready_copy) must feed one flip-flop of its own clock and
+         nothing else, ... rst_n to u_output_port.m_axis_tlast ... and 267 more
+   PASS  ir           2 of 2 items passed        (VDD 1.29%, VSS 1.27%)
+   PASS  drc          3 of 3 items passed        (94 of 468 windows)
+
+and the project's clock-tree check, with two chain-head request registers outside the
+30 ps window at SS:
+
+.. code-block:: text
+
+   FAIL clock_tree SS: ... port registers within +33.6 ps (clk), -1.5 ps (pclk);
+        2 port registers outside 30.0 ps: u_data_bank_8.request_data\[18\]$_DFF_P_ +33.6,
+        u_data_bank_9.request_data\[5\]$_DFF_P_ +33.6
+
+Port registers
+~~~~~~~~~~~~~~
+
+The tree step moves a port register that lies more than 15 ps from the mean onto the
+leaf of a register within one 20 um bin around it whose clock comes nearer. In the
+lower band the pin channels reach 42 um from the band, and the two chain heads lay at
+the foot of their channels, where every register within a bin was a late request
+register of the same bank. ``PORT_REGISTER_SEARCH_RINGS`` now lets the step look one
+bin further where it finds no leaf in the first; release 1.0 keeps one bin, which
+leaves its layout as it was.
+
+A first trial of the change ran the stock flow from a scratch folder without the
+project's clock tree settings, and its tree differed from the start. That trial was
+set aside, and the change was tried again through the project's make targets.
+
+=================================  ==============  ===============
+Figure                             Second layout   Released layout
+=================================  ==============  ===============
+Port registers moved                17             19
+Farthest port register, SS         +33.6 ps        +25.7 ps
+Farthest port register, FF         +22.2 ps        +12.5 ps
+SRAM clocks ahead, SS              47.2 to 66.2    46.8 to 66.9 ps
+Global route overflow              69 tracks       41 tracks
+Global route WNS / TNS             -6.5 / -217 ps  -1.6 / -12 ps
+Flow's final WNS / TNS             +8.3 / 0 ps     +25.7 / 0 ps
+Router DRC markers                 0               0
+=================================  ==============  ===============
+
+The released layout is this third one (``make compact-final THREADS=8``). Its
+placement is the second layout's, bit for bit, and only the tree step and what
+follows changed. It holds 85,430 cells besides fill and taps, 616 of them spare, so
+84,814 serve the function, against 74,882 in the release 1.1 synthesis.
+
+Reset crossing
+~~~~~~~~~~~~~~
+
+The 270 registers that the crossing check names all take the core's port reset. In
+the RTL it is ``scan_mode ? ~rst_n : stage_2 | stage_3``. The release 1.1 netlist
+builds it as ``~((s2n & s3n & ~scan_mode) | (rst_n & ((s2n & s3n) | scan_mode)))``,
+where ``s2n`` and ``s3n`` are the synchronizer's inverted stages, because it shares
+the gate of ``(s2n & s3n) | scan_mode`` with the core's reset flag. With
+``scan_mode`` at 0 the second term is ``rst_n & s2n & s3n``, which the first covers,
+so ``rst_n`` cannot change the port reset, but case analysis holds only
+``scan_mode`` and does not cut it. Release 1.1 did not show this, because its ECO
+kept release 1.0's form of the cone, which case analysis cuts.
+
+Synthesis was tried in a scratch folder with the port reset net kept as a node of its
+own, and then with the reset flags kept as well. Both netlists built the same
+covered term, so neither helped, and the release 1.1 netlist stands, as planned. The
+RTL is locked. The sign-off configuration of release 2.0 therefore names these
+crossings as ``other`` in ``func`` mode, with the reason above. The ``equiv`` and
+``rtl`` checks prove the netlist equal to the RTL, in which ``scan_mode`` at 0 selects
+the synchronizer alone. The entry is a listed exception, and sign-off prints it as not
+verified.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` ran on a clean
+checkout of commit ee25033, with ``build/`` starting empty. It rebuilt the three
+releases (both syntheses, the release 1.0 and release 2.0 layouts, the ECO, all
+views and the activity runs) and judged them, at most two sign-off runs at once. It
+took 4,208 s (70 minutes), and the machine's memory in use, sampled every 20 s,
+peaked at 35.3 GB, while two sign-off runs overlapped.
+
+.. code-block:: text
+
+   SIGNOFF PASS ester_dft: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS ester_dft_eco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF OPEN ester_dft_compact (not signed off): 28 passed; open: rtl;
+                not applicable: frozen, antenna, levels, faults, record
+
+The layouts repeated those of the work tree: the release 1.0 and ECO figures in
+``runs/signoff.csv`` came out unchanged, and the release 2.0 figures were added.
+Every own check passed on each release: for release 2.0 the floorplan and scan
+check with its window, the routed netlist's equivalence proof and the nine own
+sign-off checks.
+
+.. code-block:: text
+
+   PASS  utilization   57.5% of the core in cells, taps and macros (target 60% from
+                       synthesis, window 54% to 66%)
+   PASS scan shift: 16 chains of 78 to 918 flip-flops traced and shifted
+   PASS four-state: 2 of 2 views with known control outputs after reset
+   PASS vt share: SLVT 13.76% of 85430 logic cells (limit 32%)
+   PASS outline: die 256.230 x 176.040 um, aspect 1.456, utilization 58.8%
+   PASS clock_tree SS: ... SRAM clocks 46.8 to 66.9 ps ahead; port registers within
+        +25.7 ps (clk), -1.2 ps (pclk)
+   PASS clock_tree FF: ... SRAM clocks 35.0 to 44.3 ps ahead; port registers within
+        +12.5 ps (clk), -1.4 ps (pclk)
+   PASS farthest_bank SS: 16 banks, 7 stages of one cycle each, worst setup slack
+        128.2 ps (D4 R1 ...); farthest bank D0 at 221.1 um, worst 208.2 ps
+   PASS farthest_bank FF: 16 banks, 7 stages of one cycle each, worst hold slack
+        13.3 ps (D7 R2 ...); farthest bank D0 at 221.1 um, worst 14.8 ps
+   PASS ir share: VDD 1.70%, VSS 1.60% within the block's 2.0% (estimate)
+   equivalence: proving .../6_final.v against build/eco/synth/ester_dft.v
+   equivalence: PASS
+
+At that commit the summary of ``make signoff`` counted the sign-off command's exit
+status alone, which is 0 for ``SIGNOFF OPEN`` too, so the run ended with exit 0 and
+printed release 2.0 as passed. Commit fda539b counts a release as signed off only
+where the command ends ``SIGNOFF PASS``; the run that shows it is below.
+
+The rtl check
+~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 1146 s
+         fail registers: 287 of 11438 registers' next states differ from the RTL:
+         u_drain.carry_3[0], u_drain.carry_3[1], ... and 282 more
+         note: 2745 registers of the RTL have no partner:
+               u_lane_pair_1.lanes[1].u_radix.term[0][112], ...
+         note: 2421 registers of the final netlist have no partner:
+               u_drain.digit_3[0][0], ...
+         note: every difference comes through those registers
+
+The check's folder shows two readings of the RTL: the first ran for two and a half
+minutes and left an empty log and no result, and the check went on with a second
+reading, whose register names for two-dimensional arrays do not match the netlist's.
+In the ECO run of the same build, on the same synthesized netlist and the same RTL,
+the first reading gave its result and the check passed (7 of 7). The command's
+scripts for the two readings were the same, apart from the configuration's name. The
+check was run again on this clean build, and failed the same way; it had failed the
+same way on the released layout in the work tree, while it passed on the second
+layout of release 2.0. Nothing in the layout can change how the check reads the RTL,
+so the item stays in ``signoff/pending`` as a tool fault, and the project's
+equivalence proof of the routed netlist (``make compact-final-equiv``, an own check
+of release 2.0) stands in, beside sign-off's ``equiv`` check. The check's
+``[[retimed]]`` list was not used: synthesis did not move these registers, and
+listing them would take 2,745 registers out of the check.
+
+Release run
+-----------
+
+``signoff run signoff/ester_dft_compact.toml --release -j 6`` ran on the same clean
+build at commit e7eaac6, which adds the recorded figures. It took 1,484 s and ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/SS  : 0.036143 ns, u_lane_pair_1.emit_token[20] to
+                          u_lane_pair_1.lanes[0].u_radix.output_real[18]
+         setup/shift/SS : 0.66361 ns
+         hold/func/FF   : 0.011096 ns, u_twiddle_bank_1.request_data[6] to
+                          u_twiddle_bank_1.request_data[43]/SI
+   PASS  clocks       port_skew/func/SS/clk : 0.027643 ns (at most 0.04521)
+   PASS  ir           drop/VDD : 1.3073 % (at most 3), 9.15 mV
+                      drop/VSS : 1.2457 % (at most 3), 8.72 mV at u_data_bank_12.u_sram
+   PASS  power        171.1 mW on the run test=workload, mode func, corner TT
+   PASS  coverage     lines 99.146 %, branches 98.023 %
+   PASS  mutants      all 27 of 30 caught, control 18 of 20 caught
+   PASS  drc          deck: ran 258 rules, 0 violations (94 of 468 windows)
+   PASS  goals        die_area_um2 : 45107 (at most 45107)
+   PASS  record       25 of 25 items passed
+   FAIL  rtl          5 of 6 items passed (the item above)
+   SIGNOFF FAIL ester_dft_compact (not signed off): 29 passed; failed: rtl;
+                not applicable: frozen, antenna, levels, faults
+
+A release run allows no pending item, so the ``rtl`` item fails it. Every other
+check passed, and the README's targets of release 2.0 come from this run. Power and
+IR drop rest on the SRAM's typical-only model, and paths through an SRAM on its
+typical-only timing view, so those figures are estimates.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit e7eaac6, with an empty HOME and a sign-off
+run of six jobs beside it, ended ``ci: 6 passed, 0 failed`` after 496 s on four
+threads: the function checks of the sign-off command on the patched RTL and
+testbench, the testbench in the team's simulator, and release 2.0's synthesis and
+flow through global placement, equivalence of the placed netlist, early sign-off, and
+the floorplan and scan check with the derivative's window. That check was seen to
+fail with the same window on release 1.0's placement (utilization 44.1%, outside 54%
+to 66%).
+On the clean build, ``python3 flow/check_floorplan.py --def build/flow/placed/ester_dft.def
+--chains ... --config flow/compact.mk`` exits 1:
+
+.. code-block:: text
+
+   FAIL  utilization                  44.1% of the core in cells, taps and macros
+                                      (target 60% from synthesis, window 54% to 66%)
+   FLOORPLAN CHECK FAILED: utilization
