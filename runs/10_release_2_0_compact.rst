@@ -283,3 +283,24 @@ On the clean build, ``python3 flow/check_floorplan.py --def build/flow/placed/es
    FAIL  utilization                  44.1% of the core in cells, taps and macros
                                       (target 60% from synthesis, window 54% to 66%)
    FLOORPLAN CHECK FAILED: utilization
+
+Sign-off again with the stricter summary
+----------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6`` ran again on the same clean build at commit
+fda539b, whose summary counts only ``SIGNOFF PASS``. The layouts were reused and the
+three sign-off runs and all own checks ran again, in 3,178 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS ester_dft: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ester_dft_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF OPEN ester_dft_compact (not signed off): 29 passed; open: rtl; ...
+   signoff: release 1.0 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 1.1 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 2.0 not signed off, 0 own check groups failed
+   make signoff exit 2
+
+The ``rtl`` check alone was also run on the released layout with ``patience = 4``, in
+a configuration copy that was not kept (``--only rtl``, 971 s). It failed the same
+way, with the same 287 registers, so the failure is not a time-out.
