@@ -370,7 +370,9 @@ added C6 to C10, and the first sign-off of its layout added C11. The fixes are i
      - None to the design, since the RTL is locked and synthesis with the port
        reset kept as a node built the same term. The sign-off configuration of
        release 2.0 lists these crossings in ``func`` mode, with the cover as its
-       reason, and the ``equiv`` and ``rtl`` checks prove the netlist equal to the
-       RTL.
-     - sign-off ``crossings``, ``equiv`` and ``rtl`` on release 2.0 (run record of
-       release 2.0)
+       reason. Sign-off's ``equiv`` check proves the routed netlist equal to the
+       synthesized one, and the project's equivalence proof the synthesized netlist
+       equal to the RTL. Sign-off's ``rtl`` check is open on release 2.0 as a tool
+       fault (``signoff/pending``), so it does not cover this row.
+     - sign-off ``crossings`` and ``equiv`` on release 2.0, ``make
+       compact-final-equiv`` (run record of release 2.0)

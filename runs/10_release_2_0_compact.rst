@@ -304,3 +304,82 @@ three sign-off runs and all own checks ran again, in 3,178 s:
 The ``rtl`` check alone was also run on the released layout with ``patience = 4``, in
 a configuration copy that was not kept (``--only rtl``, 971 s). It failed the same
 way, with the same 287 registers, so the failure is not a time-out.
+
+Sign-off under the command's version 1.6d
+-----------------------------------------
+
+The sign-off command came in a new version, 1.6d, and every ``tool:`` row was tried
+again. ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` ran on a clean
+checkout of commit aefe31e, with ``build/`` starting empty, in 4,576 s (76 minutes;
+the machine's memory was not sampled in this run, and the largest single process
+held 16.3 GB). CI ran beside it for its first ten minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS ester_dft: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN ester_dft_compact (not signed off): 28 passed; open: rtl;
+                not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS ester_dft_eco: 31 passed; not applicable: antenna, levels, record
+   signoff: release 1.0 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 1.1 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 2.0 not signed off, 0 own check groups failed
+
+``--record`` left ``runs/signoff.csv`` unchanged: every recorded figure of the three
+releases came out the same. The ``rtl`` check of release 2.0 failed as before, with
+the same 287 registers (1,331 s).
+
+The rtl check's random draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check alone (``signoff run ... --only rtl -v -j 4``, each with its own
+``--out``) ran on the released layout of that clean build at the default draw and
+with other draws of its sampled points (``--seed``), and on release 1.1 for
+comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Draw
+     - Result
+     - Compare points on random runs
+   * - release 2.0
+     - default (twice more)
+     - open, 287 registers, fallback reading
+     - not reported
+   * - release 2.0
+     - ``--seed 1``
+     - open, 287 registers, fallback reading
+     - not reported
+   * - release 2.0
+     - ``--seed 2``
+     - pass, 7 of 7, 0 differences in 64 random runs
+     - 723 of 43,747
+   * - release 2.0
+     - ``--seed 7``
+     - pass, 7 of 7, 0 differences in 64 random runs
+     - 716 of 43,747
+   * - release 1.1
+     - ``--seed 0``
+     - pass, 7 of 7, 0 differences
+     - 733 of 43,747
+   * - release 1.1
+     - ``--seed 1``
+     - pass, 7 of 7, 0 differences
+     - 729 of 43,747
+
+In the passing runs, the points that rest on random runs are the radix engines'
+products and the drain controller's address registers (``u_drain.address_2``,
+``address_3``, ``address_5``, ``sum_23``, ``element``), whose modular adders the
+check's SAT stage leaves undecided at its conflict limit. Files written into the
+check's folder every second during one default-draw run show the first reading's
+last solver pass ending within a second or two of 18:39:00 UTC and the fallback
+reading's folder appearing at 18:39:03; the check does not say why it set the first reading aside. Sign-off's
+``equiv`` check proves the routed netlists of release 1.1 and release 2.0 equal,
+register by register, to the same synthesized netlist, and the project's own proof
+(``make compact-final-equiv``) proves that netlist equal to the RTL, so the two
+layouts cannot differ in function, while the check's verdict on release 2.0 changes
+with the draw and on release 1.1 does not. The item stays in ``signoff/pending`` as
+a tool fault, with these runs in its reason. A draw other than the default is not
+used for sign-off: ``--seed`` is the command's option for a review, and a verdict
+that a chosen draw gives would not be a sign-off.

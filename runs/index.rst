@@ -156,3 +156,21 @@ run is in this folder.
      - n/a
      - 0
      - 12,587 (sign-off)
+   * - Release 2.0 (10), clean-checkout ``make signoff``, sign-off command 1.6d
+     - sign-off of all three releases, ``SIGNOFF OPEN`` on release 2.0 (``rtl``),
+       recorded figures unchanged
+     - +36.1 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - n/a
+     - 0
+     - 12,587 (sign-off)
+   * - Release 2.0 (10), ``rtl`` check at six draws
+     - open at the default draw and ``--seed 1``, pass at ``--seed 2`` and ``7``;
+       release 1.1 passes at ``--seed 0`` and ``1``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
