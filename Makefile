@@ -481,8 +481,8 @@ ECO_OWN_CHECKS = "$(MAKE) --no-print-directory eco-logic" "$(MAKE) --no-print-di
 		&& echo 'PASS removed cells: the committed exceptions name exactly the cells that the ECO removed'"
 
 # Release 2.0's routed netlist proved equal to the RTL by the project's
-# equivalence chain, which stands in for sign-off's rtl check while that is
-# pending (signoff/pending)
+# equivalence chain, beside sign-off's rtl check, whose undecided points rest
+# on random runs
 final-equiv:
 	rm -rf $(CHECKS_DIR)/equiv_final && mkdir -p $(CHECKS_DIR)/equiv_final
 	$(PROVE_EQUAL) $(FINAL_NETLIST) $(FLOW_NETLIST) $(FLOW_SYNTH)/hints $(FLOW_SYNTH)/rtl.f $(CHECKS_DIR)/equiv_final $(THREADS)

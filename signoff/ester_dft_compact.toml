@@ -9,6 +9,15 @@ include = ["signoff/ester_dft_compact.limits.toml", "signoff/ester_dft_compact.i
 name = "ester_dft_compact"
 design = "eco/design.json"
 
+# Time-outs at twenty times the command's own. On this layout's netlist the
+# rtl check's deeper SAT pass over the radix engines' products and the drain
+# controller's address adders takes about 13 minutes against a limit of 3; at
+# 1 and at 4 times the limit that pass was cut off, the check set its first
+# reading of the RTL aside, and it failed through a second reading whose
+# names do not match the netlist's. At 20 times it passed at the default draw
+# (run record of release 2.0, section The rtl check's time-out).
+patience = 20
+
 [vars]
 layout = "build/compact/flow/results/asap7/ester_dft/base/6_final"
 
