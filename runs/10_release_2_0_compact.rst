@@ -383,3 +383,87 @@ with the draw and on release 1.1 does not. The item stays in ``signoff/pending``
 a tool fault, with these runs in its reason. A draw other than the default is not
 used for sign-off: ``--seed`` is the command's option for a review, and a verdict
 that a chosen draw gives would not be a sign-off.
+
+The rtl check's time-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A process listing every two seconds during one default-draw run of the check alone
+showed where its first reading ends: after two passes of the SAT stage at a conflict
+limit of 100, a pass at a limit of 5,000 on the points left ran from 18:57:16 and was
+cut off at exactly 180 s; one more pass at 100 followed, and the second reading
+started at 19:00:33. With ``patience = 4`` in a configuration copy that was not kept,
+the same pass was cut off at 720 s, and the second reading followed again. In a run
+at ``patience = 20`` that pass took 824 s, and a later pass at a limit of 3,000 about
+400 s. The file that the check wrote for the 5,000 pass held 2,460 outputs over
+3,316 inputs (390,152 AND nodes); run by hand, that pass took 803 s and left 35,130
+AND nodes undecided. At ``--seed 7`` the first reading reached only a pass at 3,000,
+which took about 120 s, within the limit, which is why that draw passed.
+
+At ``patience = 20`` (a configuration copy, ``--only rtl -j 4``) the check passed at
+the default draw in 1,713 s:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1713 s
+         pass registers: 14055 of 14331 registers' next states proved equal to the RTL
+         pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+         note: not a full proof: 276 of 43747 compare points rest on 20000 random
+               cycles (u_lane_pair_0.lanes[0].u_rotator.held_carry[0][0], ... and 273 more)
+
+The fault was the cut-off of that pass, not the draw or the RTL's names: the second
+reading is a fallback that this design cannot match. ``signoff/ester_dft_compact.toml``
+now sets ``patience = 20`` with that reason, which multiplies every tool's time-out
+of release 2.0's sign-off and changes nothing that is judged, and the pending row is
+removed. Releases 1.0 and 1.1 keep the command's own time-outs, under which their
+``rtl`` checks pass. The 276 points that rest on random runs are the twiddle
+rotators' held carries and the radix engines' products, which the SAT stage leaves
+undecided at its conflict limit. The project's equivalence proof of the routed
+netlist against the RTL through the synthesized netlist (``make
+compact-final-equiv``) stays an own check of release 2.0.
+
+Sign-off of release 2.0
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` ran on a clean
+checkout of commit 5d4346b, with ``build/`` starting empty, in 5,348 s (89 minutes), and exited 0. The memory in
+use on the machine, sampled every 20 s, peaked at 44.1 GB, with the release run
+below as a third sign-off run beside the two of ``make signoff``.
+
+.. code-block:: text
+
+   SIGNOFF PASS ester_dft: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS ester_dft_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS ester_dft_eco: 31 passed; not applicable: antenna, levels, record
+   signoff: release 1.0 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 1.1 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 2.0 SIGNOFF PASS, 0 own check groups failed
+
+In that run the ``rtl`` check of release 2.0 passed 7 of 7 in 2,605 s, and the own
+checks of release 2.0 passed: the floorplan and scan check with the derivative's
+window (utilization 57.5%), the routed netlist's equivalence proof (both steps
+EQUIVALENT, exit 0) and the nine own sign-off checks. ``--record`` left
+``runs/signoff.csv`` unchanged.
+
+The release run, ``signoff run signoff/ester_dft_compact.toml --release -j 4``, ran
+on the clean build of commit aefe31e after moving it to commit 5d4346b, at the same
+time, in 3,067 s:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/SS  : 0.036143 ns; setup/shift/SS : 0.66361 ns
+         hold/func/FF   : 0.011096 ns
+   PASS  clocks       port_skew/func/SS/clk : 0.027643 ns (at most 0.04521)
+   PASS  ir           drop/VDD : 1.3073 % (at most 3); drop/VSS : 1.2457 %
+   PASS  drc          ran 258 rules (94 of 468 windows)
+   PASS  rtl          7 of 7 items passed, 3008 s
+         registers: 14055 of 14331 registers' next states proved equal to the RTL
+         random: 0 differences from the RTL in 64 random runs of 20000 cycles
+   PASS  goals        die_area_um2 : 45107 (at most 45107)
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS ester_dft_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals that of the release run at commit e7eaac6, and the README's
+targets of release 2.0 come from this run. Power and IR drop rest on the SRAM's
+typical-only model, and paths through an SRAM on its typical-only timing view, so
+those figures are estimates.

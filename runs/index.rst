@@ -174,3 +174,27 @@ run is in this folder.
      - n/a
      - n/a
      - n/a
+   * - Release 2.0 (10), ``rtl`` check at ``patience = 20``
+     - pass at the default draw, 7 of 7, 276 points on random runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release 2.0 (10), clean-checkout ``make signoff`` of 5d4346b
+     - sign-off of all three releases, each ``SIGNOFF PASS``
+     - +36.1 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - n/a
+     - 0
+     - 12,587 (sign-off)
+   * - Release 2.0 (10), release run at 5d4346b
+     - ``SIGNOFF PASS``, 30 checks, record 25 of 25
+     - +36.1 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - n/a
+     - 0
+     - 12,587 (sign-off)
