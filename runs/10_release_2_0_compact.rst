@@ -415,9 +415,9 @@ reading is a fallback that this design cannot match. ``signoff/ester_dft_compact
 now sets ``patience = 20`` with that reason, which multiplies every tool's time-out
 of release 2.0's sign-off and changes nothing that is judged, and the pending row is
 removed. Releases 1.0 and 1.1 keep the command's own time-outs, under which their
-``rtl`` checks pass. The 276 points that rest on random runs are the twiddle
-rotators' held carries and the radix engines' products, which the SAT stage leaves
-undecided at its conflict limit. The project's equivalence proof of the routed
+``rtl`` checks pass. The 276 points that rest on random runs are the radix
+engines' terms and products (260) and 16 held carries of the twiddle rotators,
+which the SAT stage leaves undecided at its conflict limit. The project's equivalence proof of the routed
 netlist against the RTL through the synthesized netlist (``make
 compact-final-equiv``) stays an own check of release 2.0.
 
