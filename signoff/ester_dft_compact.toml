@@ -9,14 +9,20 @@ include = ["signoff/ester_dft_compact.limits.toml", "signoff/ester_dft_compact.i
 name = "ester_dft_compact"
 design = "eco/design.json"
 
-# Time-outs at twenty times the command's own. On this layout's netlist the
-# rtl check's deeper SAT pass over the radix engines' products and the drain
-# controller's address adders takes about 13 minutes against a limit of 3; at
-# 1 and at 4 times the limit that pass was cut off, the check set its first
-# reading of the RTL aside, and it failed through a second reading whose
-# names do not match the netlist's. At 20 times it passed at the default draw
-# (run record of release 2.0, section The rtl check's time-out).
-patience = 20
+# Time-outs at sixty times the command's own, set from the time of the rtl
+# check's longest SAT pass. On this layout's netlist one pass over the radix
+# engines' terms and products and the drain controller's modular address
+# adders took 824 s alone and about 1,040 s under make signoff's load on this
+# machine, and on another machine of the same kind it ran past the 3,600 s
+# of patience = 20. When the command cuts that pass off, the check sets its
+# first reading of the RTL aside and fails through a second reading whose
+# names do not match the netlist's. The pass is long because of the cells
+# that the release 1.1 synthesis drew for those operators, which this layout
+# takes as they are (the run record of release 2.0, section Time of the rtl
+# check). Sixty times the 180 s cut-off is 10,800 s, three times the longest
+# time seen. The factor only lengthens time-outs: nothing that is judged
+# changes.
+patience = 60
 
 [vars]
 layout = "build/compact/flow/results/asap7/ester_dft/base/6_final"
