@@ -560,6 +560,50 @@ compact-%: FORCE
 compact-update-picture: compact-picture
 	cp $(COMPACT_FLOW)/ester_dft.png doc/ester_dft_compact.png
 
+# Release 2.1: the ID revision on top of release 1.1
+# The revision patches go onto a copy that carries the release 1.1 patches,
+# and the copy is synthesized as the release runs it, for sign-off's equiv
+# check and the ECO's logic check.
+RELEASE_2_1 := build/release_2_1
+RELEASE_2_1_SRC := $(RELEASE_2_1)/src
+RELEASE_2_1_PATCHES := $(ECO_PATCHES) eco/release_2_1_rtl.patch $(wildcard eco/release_2_1_tb.patch)
+RELEASE_2_1_SYNTH := $(RELEASE_2_1)/synth
+RELEASE_2_1_NETLIST := $(RELEASE_2_1_SYNTH)/$(TOP).v
+
+.PHONY: release-2.1-src release-2.1-synth release-2.1-bench
+release-2.1-src: $(RELEASE_2_1_SRC)/patched
+release-2.1-synth: $(RELEASE_2_1_NETLIST)
+
+$(RELEASE_2_1)/src.stamp: FORCE
+	$(call update_stamp,$(ECO_SRC_INPUTS) $(RELEASE_2_1_PATCHES),"patches $(RELEASE_2_1_PATCHES)")
+
+$(RELEASE_2_1_SRC)/patched: $(RELEASE_2_1)/src.stamp
+	rm -rf $(RELEASE_2_1_SRC) && mkdir -p $(RELEASE_2_1_SRC)/flow $(RELEASE_2_1_SRC)/scripts
+	cp -r rtl tb tests design.json $(RELEASE_2_1_SRC)/
+	cp flow/ir_activity.py $(RELEASE_2_1_SRC)/flow/
+	cp scripts/cell_models.py $(RELEASE_2_1_SRC)/scripts/
+	for patch in $(RELEASE_2_1_PATCHES); do \
+		echo "release-2.1-src: applying $$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(RELEASE_2_1_SRC) < $$patch || exit 1; \
+	done
+	@if find $(RELEASE_2_1_SRC) -name '*.rej' -o -name '*.orig' | grep .; then echo "release-2.1-src: FAIL, rejected hunks above"; exit 1; fi
+	touch $@
+
+$(RELEASE_2_1_SYNTH)/inputs.stamp: FORCE $(RELEASE_2_1_SRC)/patched
+	$(call update_stamp,$(RELEASE_2_1)/src.stamp $(SDC) tools/synthesis.tcl tools/synthesize.sh flow/netlist_stats.py,"$(SYNTHESIS_VERSION)")
+
+$(RELEASE_2_1_NETLIST): $(RELEASE_2_1_SYNTH)/inputs.stamp
+	rm -rf $(RELEASE_2_1_SYNTH)/stages $(RELEASE_2_1_SYNTH)/hints $@
+	mkdir -p $(RELEASE_2_1_SYNTH)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("eco/release_2_1_design.json"))["files"]))' \
+		> $(RELEASE_2_1_SYNTH)/rtl.f
+	$(SYNTHESIZE) $(RELEASE_2_1_SYNTH)/rtl.f $(SDC) $(RELEASE_2_1_SYNTH) $(THREADS)
+	$(PYTHON) flow/netlist_stats.py --netlist $@ --liberty $(SLOW_LIBERTY) --json $(RELEASE_2_1_SYNTH)/stats.json
+
+# The patched testbench with the team's simulator
+release-2.1-bench: release-2.1-src
+	$(PYTHON) $(RELEASE_2_1_SRC)/tb/run.py --simulator tools
+
 # Continuous integration
 # CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
 # once, and the derivative's layout through placement. Releases 1.0 and 1.1
