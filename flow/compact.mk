@@ -13,6 +13,12 @@ export FLOORPLAN_UTILIZATION_WINDOW = 54 66
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Timing repair: no pin swaps and no rebuilt cones of logic. Rebuilding the
+# radix engines' and the drain controller's cones after the clock tree left
+# the sign-off rtl check a SAT pass of over 13 minutes on them, which it cut
+# off at its time-out and then failed.
+export SKIP_PIN_SWAP = 1
+
 # Clock tree: the chain ends that are bank request registers lie deeper in
 # the pin channels, over 40 um from the band's registers
 export PORT_REGISTER_SEARCH_RINGS = 2

@@ -387,6 +387,25 @@ proc ungated_leaf {net} {
   }
 }
 
+# Tell whether a clock net comes from a clock gate
+proc behind_clock_gate {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Move a port register that is still more than 15 ps from the mean onto
 # the leaf net of a register nearby whose clock comes nearer it. The
 # registers' own leaf is chosen for the registers around it, such as a
@@ -418,6 +437,12 @@ foreach name $port_registers {
   }
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
+
+  # Keep a gated chain end on its gate's leaf, since any other leaf would
+  # clock it without its enable
+  if {[behind_clock_gate [$clock_pin getNet]]} {
+    continue
+  }
   lassign [$inst getLocation] x y
   set column [expr {$x / (20 * $dbu)}]
   set row [expr {$y / (20 * $dbu)}]

@@ -9,20 +9,17 @@ include = ["signoff/ester_dft_compact.limits.toml", "signoff/ester_dft_compact.i
 name = "ester_dft_compact"
 design = "eco/design.json"
 
-# Time-outs at sixty times the command's own, set from the time of the rtl
-# check's longest SAT pass. On this layout's netlist one pass over the radix
+# Time-outs at five times the command's own, set from the time of the rtl
+# check's longest SAT pass, a pass at a conflict limit of 3,000 over the radix
 # engines' terms and products and the drain controller's modular address
-# adders took 824 s alone and about 1,040 s under make signoff's load on this
-# machine, and on another machine of the same kind it ran past the 3,600 s
-# of patience = 20. When the command cuts that pass off, the check sets its
-# first reading of the RTL aside and fails through a second reading whose
-# names do not match the netlist's. The pass is long because of the cells
-# that the release 1.1 synthesis drew for those operators, which this layout
-# takes as they are (the run record of release 2.0, section Time of the rtl
-# check). Sixty times the 180 s cut-off is 10,800 s, three times the longest
-# time seen. The factor only lengthens time-outs: nothing that is judged
-# changes.
-patience = 60
+# adders. On this layout's netlist it took 118 s alone, and on the release
+# 1.1 synthesized netlist, which this layout takes, up to 412 s under a heavy
+# load; five times the 180 s cut-off is 900 s, over twice that. The check's
+# deeper pass of over 13 minutes came from the timing repair after the clock
+# tree, which rebuilt those cones; the derivative's flow no longer rebuilds
+# them (the run record of release 2.0, section Time of the rtl check). The
+# factor only lengthens time-outs: nothing that is judged changes.
+patience = 5
 
 [vars]
 layout = "build/compact/flow/results/asap7/ester_dft/base/6_final"
