@@ -13,11 +13,22 @@ export FLOORPLAN_UTILIZATION_WINDOW = 54 66
 # Placement
 export PLACE_DENSITY = 0.60
 
-# Timing repair: no pin swaps and no rebuilt cones of logic. Rebuilding the
-# radix engines' and the drain controller's cones after the clock tree left
-# the sign-off rtl check a SAT pass of over 13 minutes on them, which it cut
-# off at its time-out and then failed.
-export SKIP_PIN_SWAP = 1
+# Timing repair after placement rebuilds no cones of logic: the tree step's
+# repair skips the remap, and global routing's repairs keep the logic as it
+# stands. Rebuilt radix and drain cones left the sign-off rtl check a SAT
+# pass of over 13 minutes, which it cut off at its time-out and then failed.
+export REPAIR_SKIP_REMAP = 1
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/grt_pre.tcl
+
+# Buffer the scan inputs once the tree step's repair is done. The ports are
+# buffered ahead of global placement, before the chains are stitched, so a
+# chain's first flip-flop hangs on its scan_in pin unless a repair buffers it.
+export BUFFER_SCAN_INPUTS = 1
+
+# Keep 10% of each slew limit in hand after the tree step. Small inverters
+# into the SRAMs' data pins, deep in the pin channels, came out of routing
+# a little over the 320 ps limit at the slow corner.
+export REPAIR_SLEW_MARGIN = 10
 
 # Clock tree: the chain ends that are bank request registers lie deeper in
 # the pin channels, over 40 um from the band's registers

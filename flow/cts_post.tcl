@@ -503,7 +503,41 @@ foreach scene {slow fast} {
   }
 }
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Repair setup and hold at both corners, without rebuilt cones where the
+# variant asks for it
+if {[info exists ::env(REPAIR_SKIP_REMAP)] && $::env(REPAIR_SKIP_REMAP)} {
+  repair_timing_helper -skip_remap
+} else {
+  repair_timing_helper
+}
+
+# Buffer each scan input that still drives a flip-flop directly
+if {[info exists ::env(BUFFER_SCAN_INPUTS)] && $::env(BUFFER_SCAN_INPUTS)} {
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -buffer_name "scan_in_buffer_$index" -net_name "scan_in_$index"
+      incr buffered
+    }
+  }
+  utl::info FLW 959 "$buffered scan inputs buffered after the repair."
+}
+
+# Repair slews once more with a share of each limit in hand, where the
+# variant asks for it
+if {[info exists ::env(REPAIR_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+}
 detailed_placement
 check_placement -verbose
