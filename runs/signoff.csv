@@ -31,20 +31,20 @@ ester_dft_compact,bench_read_latency_spread,0
 ester_dft_compact,bench_symbol_cycles,5852
 ester_dft_compact,bench_write_latency,3
 ester_dft_compact,bench_write_latency_spread,0
-ester_dft_compact,cell_area_um2,12587
+ester_dft_compact,cell_area_um2,12374.8
 ester_dft_compact,core_area_um2,43258
 ester_dft_compact,die_area_um2,45106.7
 ester_dft_compact,excepted_endpoints,316
 ester_dft_compact,exceptions,8
-ester_dft_compact,hold_slack_ns,0.011096
+ester_dft_compact,hold_slack_ns,0.006447
 ester_dft_compact,max_delays_ns,0.9042
 ester_dft_compact,period_ns,0.9042
-ester_dft_compact,power_mw,171.052
-ester_dft_compact,setup_slack_ns,0.036143
+ester_dft_compact,power_mw,170.932
+ester_dft_compact,setup_slack_ns,0.009943
 ester_dft_compact,synth_cells,74882
 ester_dft_compact,timed_endpoints,58330
 ester_dft_compact,transform_3240_cycles_at_4_lanes,5923
-ester_dft_compact,wire_length_um,723658
+ester_dft_compact,wire_length_um,720028
 ester_dft_eco,bench_cycles_3240,5923
 ester_dft_eco,bench_lanes,4
 ester_dft_eco,bench_load_end_ns,81158.9

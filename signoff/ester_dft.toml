@@ -3,17 +3,15 @@
 include = ["signoff/ester_dft.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 
-# Time-outs at five times the command's own. The rtl check's longest SAT
+# Time-outs at ten times the command's own. The rtl check's longest SAT
 # pass, at a conflict limit of 3,000 over the radix engines' terms and
-# products and the drain controller's modular address adders, took 118 s to
-# 119 s on releases 1.0 and 1.1 under make signoff's load, against the
-# command's cut-off of 180 s, and the same pass on release 2.0's netlist up
-# to 412 s under a heavier load. Five times the cut-off is 900 s, over twice
-# the longest time seen, so that the verdict does not follow the machine's
-# speed on the day (the run record of release 2.0, section Time of the rtl
-# check). The factor only lengthens time-outs: nothing that is judged
-# changes.
-patience = 5
+# products and the drain controller's modular address adders, took 119 s
+# alone and up to 430 s under the load of a clean make signoff, against the
+# command's cut-off of 180 s. Ten times the cut-off is 1,800 s, over four
+# times that, so that the verdict does not follow the machine's speed on the
+# day (the run record of release 2.0, section Time of the rtl check). The
+# factor only lengthens time-outs: nothing that is judged changes.
+patience = 10
 
 # The final layout; -D layout=PATH judges another, such as a placed DEF
 # for the checks that need no routing.

@@ -9,17 +9,17 @@ include = ["signoff/ester_dft_compact.limits.toml", "signoff/ester_dft_compact.i
 name = "ester_dft_compact"
 design = "eco/design.json"
 
-# Time-outs at five times the command's own, set from the time of the rtl
-# check's longest SAT pass, a pass at a conflict limit of 3,000 over the radix
-# engines' terms and products and the drain controller's modular address
-# adders. On this layout's netlist it took 118 s alone, and on the release
-# 1.1 synthesized netlist, which this layout takes, up to 412 s under a heavy
-# load; five times the 180 s cut-off is 900 s, over twice that. The check's
-# deeper pass of over 13 minutes came from the timing repair after the clock
-# tree, which rebuilt those cones; the derivative's flow no longer rebuilds
-# them (the run record of release 2.0, section Time of the rtl check). The
+# Time-outs at ten times the command's own, set from the rtl check's longest
+# SAT pass, at a conflict limit of 3,000 over the radix engines' terms and
+# products and the drain controller's modular address adders. On this
+# layout's netlist it took 118 s alone and 468 s under the load of a clean
+# make signoff; ten times the 180 s cut-off is 1,800 s, almost four times
+# that, for a machine of the same kind that ran this check twice as slowly.
+# The deeper pass of over 13 minutes that the check cut off before came from
+# repairs that rebuilt those cones, which the derivative's flow no longer
+# does (the run record of release 2.0, section Time of the rtl check). The
 # factor only lengthens time-outs: nothing that is judged changes.
-patience = 5
+patience = 10
 
 [vars]
 layout = "build/compact/flow/results/asap7/ester_dft/base/6_final"
