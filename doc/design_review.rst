@@ -372,7 +372,8 @@ added C6 to C10, and the first sign-off of its layout added C11. The fixes are i
        release 2.0 lists these crossings in ``func`` mode, with the cover as its
        reason. Sign-off's ``equiv`` check proves the routed netlist equal to the
        synthesized one, and its ``rtl`` check compares it with the RTL (7 of 7, with
-       276 of 43,747 points resting on random runs); the project's equivalence
-       proof takes the RTL through the synthesized netlist to the routed one.
+       282 of 43,747 points resting on random runs in its release run); the
+       project's equivalence proof takes the RTL through the synthesized netlist to
+       the routed one.
      - sign-off ``crossings``, ``equiv`` and ``rtl`` on release 2.0, ``make
        compact-final-equiv`` (run record of release 2.0)

@@ -114,29 +114,32 @@ VSS    15 (5 x 3)  the same                      y 50.52, 100.52 and 150.52 um
 
 The block keeps its 2.0% share of the specification's 3% limit on each rail, and your
 grid keeps 1.0%. The table gives the block's worst drop from ``ir_summary.txt`` of
-release 2.0, the project's own IR view, at 170.2 mW of the workload's shared-carrier
+release 2.0, the project's own IR view, at 170.1 mW of the workload's shared-carrier
 traffic. Like every power and drop figure of the block it is an estimate (see
-Power). The worst drops lie at SRAM supply pins, in the north row on VDD and in the
-south row on VSS. Sign-off analyses the drop with its own simulation and extraction, and
-gave 1.31% on VDD and 1.25% on VSS at 171.1 mW in the release run of release 2.0
-(also estimates).
+Power). The worst drops lie in the band next to the SRAM rows, below the north row
+on VDD and above the south row on VSS. Sign-off analyses the drop with its own
+simulation and extraction, and gave 1.74% on VDD and 1.30% on VSS at 170.9 mW in
+the release run of release 2.0 (also estimates).
 
 =====  ==================  ====================
 Rail   Block's worst drop  Left to the chip grid
 =====  ==================  ====================
-VDD    1.70% (11.92 mV)    1.0% (block at 2.0%)
-VSS    1.60% (11.23 mV)    1.0% (block at 2.0%)
+VDD    1.80% (12.58 mV)    1.0% (block at 2.0%)
+VSS    1.61% (11.24 mV)    1.0% (block at 2.0%)
 =====  ==================  ====================
 
 The feed assumes that your bump columns fall as the table shows. Five columns fit over
 the block only when your first bump column lies 8.0 to 48.23 um from the block's west
 die edge, modulo 50 um, and outside that window only four full columns stand over it.
-A drop study on the routed block with the first column 1.885 um from the west edge,
-which leaves four full columns and 12 bumps per rail, gave 1.81% on VDD and 1.70% on
-VSS, against 1.70% and 1.60% with the feed above. It ran at the typical corner
-with the workload's activity of release 1.1 and 4 mW for each SRAM, so its figures
-are estimates too. By that study the block stays within its share at any alignment of
-the bumps. Note that it analysed this one alignment outside the window.
+A drop study on the earlier routed layout of release 2.0 (commit cda1c4b) with the
+first column 1.885 um from the west edge, which leaves four full columns and 12 bumps
+per rail, gave 1.81% on VDD and 1.70% on VSS, against 1.70% and 1.60% with the feed
+above. It ran at the typical corner with the workload's activity of release 1.1 and
+4 mW for each SRAM, so its figures are estimates too. By that study the earlier
+layout stayed within its share at any alignment of the bumps. Note that it analysed
+this one alignment outside the window, and that it was not repeated on the current
+layout, whose drop with the feed above is 0.1 point higher on VDD (1.80%), so an
+alignment outside the window may take VDD near the 2.0% share.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~

@@ -1116,10 +1116,10 @@ for VDD and in the south row for VSS.
      - 1.57%
      - 1.52%
    * - Sign-off of the released layout of release 2.0, with the grid chosen below
-       and the feed above (release run on the clean build of commit ee25033, at
-       171.1 mW)
-     - 1.31%
-     - 1.25%
+       and the feed above (release run on the clean build of commit cc6f26b, at
+       170.9 mW)
+     - 1.74%
+     - 1.30%
 
 The drop comes from the current that each SRAM row draws along the M9 straps from the
 nearest bump row of its rail, 25 to 48 um away. M8 and M9 carry no signals, so

@@ -467,3 +467,308 @@ Every figure equals that of the release run at commit e7eaac6, and the README's
 targets of release 2.0 come from this run. Power and IR drop rest on the SRAM's
 typical-only model, and paths through an SRAM on its typical-only timing view, so
 those figures are estimates.
+
+Time of the rtl check
+---------------------
+
+A clean-checkout ``make signoff THREADS=8 SIGNOFF_JOBS=6`` of commit cda1c4b, on
+another machine of the same kind, took 9,902 s and exited 2. Releases 1.0 and 1.1
+passed, and release 2.0 failed its ``rtl`` check alone:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 5248 s
+         fail registers: 287 of 11438 registers' next states differ from the RTL:
+              u_drain.carry_3[0], u_drain.carry_3[1], ... and 282 more
+
+The check's first reading ran for about 77 minutes before the folder of its fallback
+reading appeared, so its deepest SAT pass, which had taken 824 s alone, ran past the
+cut-off of 3,600 s that ``patience = 20`` gives, and the check failed through the
+fallback reading as before.
+
+Where the pass comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check alone (``--only rtl -v``, each run with its own ``--out``) ran on release
+1.1's routed netlist and on release 2.0's database after each stage of its flow (the
+stage's DEF given as ``-D layout=``). A process listing every two seconds gave the
+time of each SAT pass and its conflict limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Time-out factor
+     - Result
+     - Longest SAT pass
+     - Points on random runs
+   * - release 1.1, routed
+     - 1
+     - pass, 537 s
+     - 119 s at 3,000
+     - 733
+   * - release 2.0, synthesized (the flow's first stage)
+     - 1
+     - pass, 561 s
+     - 117 s at 3,000
+     - 729
+   * - the same, beside other runs
+     - 20
+     - pass, 793 s
+     - 412 s at 3,000
+     - 279
+   * - release 2.0, placed
+     - 1
+     - pass, 532 s
+     - 118 s at 3,000
+     - 730
+   * - release 2.0, after the clock tree
+     - 1
+     - fail, 459 s, fallback reading, 287 registers
+     - cut off at 178 s, at 5,000
+     - none
+   * - release 2.0, routed
+     - 20
+     - pass, 1,713 s
+     - 824 s at 5,000, then 405 s at 3,000
+     - 276
+
+The pass at 5,000 comes with the clock tree step. Its timing repair
+(``flow/cts_post.tcl``) rebuilt cones of logic: between placement and the tree,
+release 2.0's netlist lost 53 AO21, 21 AO32, 29 MAJ and 21 AND2 cells and gained 68
+OAI21, 38 XOR2 and 38 OA21 cells. Release 1.0's tree step rebuilt logic too (23 FA
+and 16 MAJ fewer, 43 OR2 and 56 OAI21 more), and the check decides its cones, and
+release 1.1's, at the pass of 3,000.
+
+The cells in the next-state cones of the registers that the check left undecided
+show that both layouts grew those cones, release 2.0's from another synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cone
+     - Release 1.0 synthesis
+     - Release 1.0 and 1.1 routed
+     - Release 1.1 synthesis
+     - Release 2.0 routed (cda1c4b)
+   * - ``u_drain.address_2`` (11 registers)
+     - 1,398
+     - 1,530
+     - 1,728
+     - 1,772
+   * - lane 0 radix terms (456 registers)
+     - 27,696
+     - 30,839
+     - 26,952
+     - 31,889
+   * - lane 0 radix products (228 registers)
+     - 26,991
+     - 29,440
+     - 26,287
+     - 30,664
+
+The counts alone do not tell which cones the SAT stage can decide. The runs by stage
+do: the placed database passes at the pass of 3,000, and the database after the tree
+step's repair does not.
+
+The change
+~~~~~~~~~~
+
+The derivative's flow now keeps the logic's form after placement: the tree step's
+repair rebuilds no cones (``REPAIR_SKIP_REMAP`` in ``flow/compact.mk``), and the
+repairs after global routing neither swap pins nor rebuild cones
+(``flow/grt_pre.tcl``). From placement to the routed netlist, no logic cell is added
+or removed, only buffers, inverters and sizes change. Release 1.0's settings are
+unchanged, and its final DEF is rebuilt byte for byte. Four tries led there:
+
+- Pin swaps skipped in every repair of the flow (``SKIP_PIN_SWAP``). The check passed
+  in 517 s, its longest pass 118 s at 3,000, but the floorplan step's repair then
+  drew another placement. There 121 of the 194 port registers came 30 ps or more
+  late from the tree, the tree step moved 124 of them onto leaves nearby, up to 15
+  on one leaf, and sign-off's ``clocks`` check failed (port skew 67.1 ps against
+  45.2 ps, clock slew 114 ps at 45 pins).
+- The same with at most two moves onto a leaf and the leaf's driver within 50 um.
+  ``clocks`` passed at 38.6 ps, but a bank request register stayed 38.6 ps from the
+  mean, outside the 30 ps window of the own clock-tree check.
+- The tree step's repair alone without rebuilt cones. The placement, the tree and
+  the 19 moved port registers stay those of release 2.0, and the check passed in
+  497 s. The repair after global routing still rebuilt cones, though, and once the
+  two fixes below were added it rebuilt several hundred cells (120 AO32 fewer, 105
+  AO22, 93 OR2 and 91 OAI21 more), and the check met a pass at 5,000 again, cut off
+  at 178 s, and failed with the same 287 registers.
+- Both repairs without rebuilt cones, the released layout.
+
+The first try also showed a fault in the port-register move: it took a gated scan
+chain end (``u_lane_pair_0.lanes[1].u_rotator.held_carry[1][5]``) onto an ungated
+leaf, which the routed netlist's equivalence proof reported as not equivalent, and
+the ``rtl`` check as 13 registers different. The move now skips registers behind a
+clock gate.
+
+Without the rebuilt cones, the tree step's repair left ``scan_in[15]`` on its first
+flip-flop's pin, and sign-off's ``electrical`` check failed (``port_buffers``). The
+ports are buffered ahead of global placement, before the chains are stitched, so the
+derivative's tree step now buffers each scan input that still drives a flip-flop
+(two). One small inverter into an SRAM data pin then came out of routing at 321.5 ps
+against the 320 ps slew limit, so the tree step repairs slews once more with 10% of
+each limit in hand.
+
+The new layout against the released one of commit cda1c4b, both from the same
+synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of cda1c4b
+     - New layout
+   * - Logic cells added or removed after placement
+     - several hundred (tree step), more after global routing
+     - none
+   * - Port registers moved at the tree step
+     - 19
+     - 19
+   * - ``rtl`` check alone, command's time-outs
+     - fails, pass at 5,000 cut off
+     - pass, 602 s beside other runs
+   * - Longest SAT pass, alone
+     - 824 s at 5,000 (``patience = 20``)
+     - 118 s at 3,000
+   * - Setup, ``func`` at SS (sign-off)
+     - +36.1 ps
+     - +9.9 ps
+   * - Hold at FF (sign-off)
+     - +11.1 ps
+     - +6.4 ps
+   * - Port skew at SS (sign-off, limit 45.2 ps)
+     - 27.6 ps
+     - 25.1 ps
+   * - Port registers at SS and FF (own check, window 30 ps)
+     - +25.7 ps, +12.5 ps
+     - +24.9 ps, +11.7 ps
+   * - Static IR drop, VDD and VSS (sign-off, estimate)
+     - 1.31%, 1.25%
+     - 1.74%, 1.30%
+   * - Power on the workload (sign-off, estimate)
+     - 171.1 mW
+     - 170.9 mW
+   * - Cell area (sign-off)
+     - 12,587 um2
+     - 12,375 um2
+   * - SLVT share of logic cells
+     - 13.76% of 85,430
+     - 11.20% of 83,264
+
+The repairs now rebuild no logic, so setup at SS keeps less margin (+9.9 ps) than
+before, and the worst hold path at FF runs from ``scan_in[0]`` into a scan input
+(+6.4 ps). Both pass, and the bank stages keep 155.1 ps of setup and 13.8 ps of
+hold (own check). Power, IR drop and every path through an SRAM rest on the SRAM's
+typical-only model, so those figures are estimates.
+
+Time-out factor
+~~~~~~~~~~~~~~~
+
+The configurations of all three releases first set ``patience = 5`` from the times
+seen alone. Under the load of the clean ``make signoff`` below, the pass at 3,000
+took 430 s on release 1.0, 401 s on release 1.1 and 468 s on release 2.0, so the
+configurations now set ``patience = 10``: a cut-off of 1,800 s, almost four times the
+longest time seen, for a machine of the same kind that ran this check twice as
+slowly in the run of cda1c4b. The factor changes no verdict, only how long the
+command waits.
+
+Sign-off of the new layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` ran on a clean
+checkout of commit cc6f26b, with ``build/`` starting empty, in 5,045 s (84 minutes),
+and exited 0. The memory in use on the machine, sampled every 20 s, peaked at
+34.4 GB. A few short sign-off parts of another configuration, one at a time on one
+job, ran beside it.
+
+.. code-block:: text
+
+   SIGNOFF PASS ester_dft_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS ester_dft: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS ester_dft_eco: 31 passed; not applicable: antenna, levels, record
+   signoff: release 1.0 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 1.1 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 2.0 SIGNOFF PASS, 0 own check groups failed
+
+``--record`` rewrote release 2.0's figures in ``runs/signoff.csv`` and left those of
+releases 1.0 and 1.1 unchanged. The ``rtl`` checks, at ``patience = 5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``rtl`` check
+     - Longest SAT pass
+     - Points on random runs
+   * - 1.0
+     - 7 of 7, 1,502 s
+     - 430 s at 3,000
+     - 276
+   * - 1.1
+     - 7 of 7, 1,524 s
+     - 401 s at 3,000
+     - 275
+   * - 2.0
+     - 7 of 7, 1,550 s
+     - 468 s at 3,000
+     - 282
+
+Release 2.0's own checks passed: the floorplan check (utilization 57.5%, window 54%
+to 66%), the routed netlist's equivalence proof and the nine own sign-off checks.
+
+.. code-block:: text
+
+   PASS vt share: SLVT 11.20% of 83264 logic cells (limit 32%)
+   PASS outline: die 256.230 x 176.040 um, aspect 1.456, utilization 58.3%
+   PASS clock_tree SS: clk skew 50.2 ps, mean insertion 255.9 ps; ... SRAM clocks 48.3
+        to 67.4 ps ahead; port registers within +24.9 ps (clk), -2.0 ps (pclk)
+   PASS clock_tree FF: ... SRAM clocks 36.1 to 45.5 ps ahead; port registers within
+        +11.7 ps (clk), -1.9 ps (pclk)
+   PASS farthest_bank SS: 16 banks, 7 stages of one cycle each, worst setup slack
+        155.1 ps (D6 R1 ...); farthest bank D0 at 221.5 um, worst 245.3 ps
+   PASS farthest_bank FF: 16 banks, 7 stages of one cycle each, worst hold slack
+        13.8 ps (D7 R2 ...); farthest bank D0 at 221.5 um, worst 15.0 ps
+   PASS ir share: VDD 1.80%, VSS 1.61% within the block's 2.0% (estimate)
+   equivalence: PASS
+
+make signoff took 84 minutes for three releases on this machine, against 89
+minutes for the run of 5d4346b and 9,902 s on the other machine at cda1c4b. The
+first two sign-off runs started 23 minutes in and took about 27 and 33 minutes, and
+the third took the slot that the first left. A fourth release would take the slot
+after the second and add its own layout and views to the first phase, so the whole
+run is estimated at about 100 to 115 minutes, which stays workable.
+
+Release run of the new layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ester_dft_compact.toml --release -j 4`` ran alone on the clean
+build of cc6f26b after moving it to commit 1c112f5, which adds the recorded figures
+and ``patience = 10``, in 2,532 s (42 minutes). The memory in use peaked at 16.5 GB.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/SS  : 0.009943 ns, u_lane_pair_1.butterfly_first_pass to
+                          u_lane_pair_1.lanes[0].u_radix.pre_add_held[1][16]
+         setup/shift/SS : 0.68548 ns
+         hold/func/FF   : 0.006447 ns, scan_in[0] to u_sets.kernel_table[6][53]/SI
+   PASS  clocks       port_skew/func/SS/clk : 0.025139 ns (at most 0.04521)
+   PASS  ir           drop/VDD : 1.737 % (at most 3); drop/VSS : 1.2951 %
+   PASS  power        170.9 mW on the run test=workload, mode func, corner TT
+   PASS  rtl          7 of 7 items passed, 2204 s
+         note: not a full proof: 282 of 43747 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 2341 s (94 of 468 windows)
+   PASS  goals        die_area_um2 : 45107 (at most 45107)
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS ester_dft_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its ``rtl`` check's longest SAT pass took 466 s at 3,000 conflicts, beside the run's
+own other checks, against the cut-off of 1,800 s. The 282 points on random runs are
+the radix engines' terms (134), held products (128) and a few outputs, and 16 held
+carries of the twiddle rotators, with 0 differences in 64 runs of 20,000 cycles. The README's targets of release 2.0
+come from this run. Power and IR drop rest on the SRAM's typical-only model, and
+paths through an SRAM on its typical-only timing view, so those figures are
+estimates.

@@ -198,3 +198,60 @@ run is in this folder.
      - n/a
      - 0
      - 12,587 (sign-off)
+   * - Release 2.0 (10), clean-checkout ``make signoff`` of cda1c4b, another machine
+     - releases 1.0 and 1.1 ``SIGNOFF PASS``; release 2.0 ``SIGNOFF FAIL`` (``rtl``)
+     - +36.1 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - n/a
+     - 0
+     - 12,587 (sign-off)
+   * - Release 2.0 (10), ``rtl`` check by stage of the layout
+     - pass on the synthesized and placed databases, fail after the clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release 2.0 (10), pin swaps skipped in every repair
+     - sign-off parts: ``rtl`` pass, ``clocks`` fail (port skew 67.1 ps)
+     - +10.5 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - n/a
+     - 0
+     - not kept
+   * - Release 2.0 (10), tree step alone without rebuilt cones
+     - sign-off parts: ``rtl`` fail (pass at 5,000 cut off) once global routing's repair
+       rebuilt cones
+     - +12.2 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - n/a
+     - 0
+     - not kept
+   * - Release 2.0 (10), logic kept after placement (59e4c01)
+     - GDS; sign-off parts all pass, ``rtl`` 7 of 7 at the command's time-outs
+     - +9.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 62 tracks on 62 edges, none short
+     - 0
+     - 12,571 (58.3% with macros)
+   * - Release 2.0 (10), clean-checkout ``make signoff`` of cc6f26b
+     - sign-off of all three releases, each ``SIGNOFF PASS``, own checks passing
+     - +9.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - n/a
+     - 0
+     - 12,375 (sign-off)
+   * - Release 2.0 (10), release run at 1c112f5
+     - ``SIGNOFF PASS``, 30 checks, ``rtl`` 7 of 7, record 25 of 25
+     - +9.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - n/a
+     - 0
+     - 12,375 (sign-off)
