@@ -604,6 +604,27 @@ $(RELEASE_2_1_NETLIST): $(RELEASE_2_1_SYNTH)/inputs.stamp
 release-2.1-bench: release-2.1-src
 	$(PYTHON) $(RELEASE_2_1_SRC)/tb/run.py --simulator tools
 
+# Metal-only layout of release 2.1
+# Release 2.0's routed database takes two changes on its spare gates alone:
+# the core port reset rebuilt as a multiplexer on scan_mode, and the ID
+# register's revision raised to 2. The patch joins spare gates to the nets
+# that it finds by query; a scratch design from the patched DEF routes the
+# changed nets with every other net held as special wiring; their routing is
+# spliced into the patched DEF. Each stage saves its files in build/compact/eco,
+# and the release database (make compact-final) is read and never written.
+METAL_WORK := $(COMPACT_WORK)/eco
+METAL_VARIANT := metal_eco
+METAL_RESULTS := $(COMPACT_FLOW)/results/asap7/$(TOP)/$(METAL_VARIANT)
+METAL_SESSION = RELEASE_DB=$(COMPACT_RESULTS)/6_final.odb ECO_DIR=$(METAL_WORK) ECO_RESULTS=$(METAL_RESULTS)
+
+.PHONY: compact-eco-patch
+compact-eco-patch: $(METAL_WORK)/patched.def
+
+$(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt &: $(COMPACT_RESULTS)/6_final.odb eco/spare_patch.tcl
+	mkdir -p $(METAL_WORK)
+	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_patch.tcl 2>&1 | tee $(METAL_WORK)/patch.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^spare_patch: wrote' $(METAL_WORK)/patch.log
+
 # Continuous integration
 # CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
 # once, and the derivative's layout through placement. Releases 1.0 and 1.1
