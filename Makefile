@@ -617,13 +617,19 @@ METAL_VARIANT := metal_eco
 METAL_RESULTS := $(COMPACT_FLOW)/results/asap7/$(TOP)/$(METAL_VARIANT)
 METAL_SESSION = RELEASE_DB=$(COMPACT_RESULTS)/6_final.odb ECO_DIR=$(METAL_WORK) ECO_RESULTS=$(METAL_RESULTS)
 
-.PHONY: compact-eco-patch
+.PHONY: compact-eco-patch compact-eco-route
 compact-eco-patch: $(METAL_WORK)/patched.def
+compact-eco-route: $(METAL_WORK)/spliced.def
 
 $(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt &: $(COMPACT_RESULTS)/6_final.odb eco/spare_patch.tcl
 	mkdir -p $(METAL_WORK)
 	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_patch.tcl 2>&1 | tee $(METAL_WORK)/patch.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^spare_patch: wrote' $(METAL_WORK)/patch.log
+
+$(METAL_WORK)/spliced.def: $(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt eco/spare_route.tcl eco/spare_splice.py
+	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_route.tcl 2>&1 | tee $(METAL_WORK)/route.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) eco/spare_splice.py --patched $(METAL_WORK)/patched.def --routed $(METAL_WORK)/routed.def \
+		--nets $(METAL_WORK)/eco_nets.txt --output $@
 
 # Continuous integration
 # CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
