@@ -616,10 +616,13 @@ METAL_WORK := $(COMPACT_WORK)/eco
 METAL_VARIANT := metal_eco
 METAL_RESULTS := $(COMPACT_FLOW)/results/asap7/$(TOP)/$(METAL_VARIANT)
 METAL_SESSION = RELEASE_DB=$(COMPACT_RESULTS)/6_final.odb ECO_DIR=$(METAL_WORK) ECO_RESULTS=$(METAL_RESULTS)
+METAL_FLOW_RUN = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/compact.mk) WORK_HOME=$(abspath $(COMPACT_FLOW)) \
+	SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) FLOW_VARIANT=$(METAL_VARIANT)
 
-.PHONY: compact-eco-patch compact-eco-route
+.PHONY: compact-eco-patch compact-eco-route compact-eco-layout
 compact-eco-patch: $(METAL_WORK)/patched.def
 compact-eco-route: $(METAL_WORK)/spliced.def
+compact-eco-layout: $(METAL_RESULTS)/6_final.gds
 
 $(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt &: $(COMPACT_RESULTS)/6_final.odb eco/spare_patch.tcl
 	mkdir -p $(METAL_WORK)
@@ -630,6 +633,19 @@ $(METAL_WORK)/spliced.def: $(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt 
 	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_route.tcl 2>&1 | tee $(METAL_WORK)/route.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) eco/spare_splice.py --patched $(METAL_WORK)/patched.def --routed $(METAL_WORK)/routed.def \
 		--nets $(METAL_WORK)/eco_nets.txt --output $@
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_WORK)/spliced.def eco/spare_final.tcl
+	mkdir -p $(METAL_RESULTS)
+	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_final.tcl 2>&1 | tee $(METAL_WORK)/final.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(COMPACT_RESULTS)/scan_chains.txt $(COMPACT_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/
+
+# The stock flow writes the variant's final files, one step at a time
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
+	$(METAL_FLOW_RUN) do-6_report
+	$(METAL_FLOW_RUN) do-gds
+	test -s $@ && test -s $(METAL_RESULTS)/6_final.def && test -s $(METAL_RESULTS)/6_final.v
+
+$(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_final.gds ;
 
 # Continuous integration
 # CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,

@@ -1,0 +1,39 @@
+# Database of the spliced patch
+
+set eco_dir $::env(ECO_DIR)
+set results_dir $::env(ECO_RESULTS)
+file mkdir $results_dir
+
+# Read the spliced DEF on the release database's technology and masters
+read_db $::env(RELEASE_DB)
+foreach point [[ord::get_db_block] getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+odb::dbChip_destroy [[ord::get_db] getChip]
+read_def $eco_dir/spliced.def
+set block [ord::get_db_block]
+
+# Mark the spare cells and their tie nets dont_touch again, which DEF does
+# not carry
+set marked 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr marked
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_\d+_low$} [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "spare_final: $marked spare cells marked dont_touch"
+
+# Count the faults in the wiring, and the router's violations over the
+# whole layout
+set faults [check_wiring]
+puts "spare_final: check_wiring reports $faults faults"
+detailed_route -check_only -output_drc $eco_dir/final_drc.rpt -verbose 1
+
+write_db $results_dir/6_1_fill.odb
+puts "spare_final: wrote $results_dir/6_1_fill.odb"
