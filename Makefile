@@ -619,7 +619,7 @@ METAL_SESSION = RELEASE_DB=$(COMPACT_RESULTS)/6_final.odb ECO_DIR=$(METAL_WORK) 
 METAL_FLOW_RUN = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/compact.mk) WORK_HOME=$(abspath $(COMPACT_FLOW)) \
 	SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) FLOW_VARIANT=$(METAL_VARIANT)
 
-.PHONY: compact-eco-patch compact-eco-route compact-eco-layout
+.PHONY: compact-eco-patch compact-eco-route compact-eco-layout compact-eco-check
 compact-eco-patch: $(METAL_WORK)/patched.def
 compact-eco-route: $(METAL_WORK)/spliced.def
 compact-eco-layout: $(METAL_RESULTS)/6_final.gds
@@ -646,6 +646,11 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
 	test -s $@ && test -s $(METAL_RESULTS)/6_final.def && test -s $(METAL_RESULTS)/6_final.v
 
 $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_final.gds ;
+
+# Cells, wires and layers of release 2.1 against release 2.0
+compact-eco-check: $(METAL_RESULTS)/6_final.def $(METAL_WORK)/eco_nets.txt scripts/metal_only.py
+	$(PYTHON) scripts/metal_only.py --start $(COMPACT_RESULTS)/6_final.def --final $(METAL_RESULTS)/6_final.def \
+		--nets $(METAL_WORK)/eco_nets.txt 2>&1 | tee $(METAL_WORK)/metal_only.log; test $${PIPESTATUS[0]} -eq 0
 
 # Continuous integration
 # CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
