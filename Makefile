@@ -619,7 +619,8 @@ METAL_SESSION = RELEASE_DB=$(COMPACT_RESULTS)/6_final.odb ECO_DIR=$(METAL_WORK) 
 METAL_FLOW_RUN = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/compact.mk) WORK_HOME=$(abspath $(COMPACT_FLOW)) \
 	SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) FLOW_VARIANT=$(METAL_VARIANT)
 
-.PHONY: compact-eco-patch compact-eco-route compact-eco-layout compact-eco-check
+.PHONY: compact-eco-patch compact-eco-route compact-eco-layout compact-eco-check compact-eco-parasitics \
+	compact-eco-timing-check
 compact-eco-patch: $(METAL_WORK)/patched.def
 compact-eco-route: $(METAL_WORK)/spliced.def
 compact-eco-layout: $(METAL_RESULTS)/6_final.gds
@@ -651,6 +652,31 @@ $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final
 compact-eco-check: $(METAL_RESULTS)/6_final.def $(METAL_WORK)/eco_nets.txt scripts/metal_only.py
 	$(PYTHON) scripts/metal_only.py --start $(COMPACT_RESULTS)/6_final.def --final $(METAL_RESULTS)/6_final.def \
 		--nets $(METAL_WORK)/eco_nets.txt 2>&1 | tee $(METAL_WORK)/metal_only.log; test $${PIPESTATUS[0]} -eq 0
+
+# Parasitics of the new layout, extracted from its DEF as sign-off extracts
+# them, and the timing ECO check on them, which must find nothing to repair
+METAL_PARASITICS := $(METAL_WORK)/parasitics
+METAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+compact-eco-parasitics: $(METAL_PARASITICS)/SS.spef
+
+$(METAL_PARASITICS)/SS.spef: $(METAL_RESULTS)/6_final.def eco/spare_parasitics.tcl
+	mkdir -p $(METAL_PARASITICS)
+	LEF_FILES="$(METAL_LEFS)" ROUTED_DEF=$(METAL_RESULTS)/6_final.def SPEF_FILE=$(METAL_PARASITICS)/extracted.spef \
+		openroad -no_splash -no_init -threads $(THREADS) -exit eco/spare_parasitics.tcl > $(METAL_PARASITICS)/extract.log 2>&1 \
+		|| { tail -20 $(METAL_PARASITICS)/extract.log; exit 1; }
+	cp $(METAL_PARASITICS)/extracted.spef $(METAL_PARASITICS)/FF.spef
+	mv $(METAL_PARASITICS)/extracted.spef $@
+
+# The report gives each corner's worst slack, the paths through the spare
+# gates in use and the registers that rst_n reaches in func mode.
+compact-eco-timing-check: $(METAL_PARASITICS)/SS.spef eco/spare_timing.tcl
+	mkdir -p $(METAL_WORK)/timing
+	ROUTED_DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_PARASITICS) ECO_DIR=$(METAL_WORK)/timing \
+	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(METAL_WORK)/timing/eco.log
+	ROUTED_DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_PARASITICS) SDC_FILE=$(abspath $(SDC)) \
+	$(RUN_ROUTER) eco/spare_timing.tcl 2>&1 | tee $(METAL_WORK)/timing/report.log; test $${PIPESTATUS[0]} -eq 0
+	@grep -q '^eco: nothing to repair' $(METAL_WORK)/timing/eco.log || { echo "compact-eco-timing-check: FAIL, the timing ECO found work or did not run (see $(METAL_WORK)/timing/eco.log)"; exit 1; }
 
 # Continuous integration
 # CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
