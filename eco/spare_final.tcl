@@ -29,10 +29,12 @@ foreach net [$block getNets] {
 }
 puts "spare_final: $marked spare cells marked dont_touch"
 
-# Count the faults in the wiring, and the router's violations over the
-# whole layout
+# Count the faults in the wiring, the antenna violations and the router's
+# violations over the whole layout
 set faults [check_wiring]
 puts "spare_final: check_wiring reports $faults faults"
+set antennas [check_antennas]
+puts "spare_final: check_antennas reports $antennas violations"
 detailed_route -check_only -output_drc $eco_dir/final_drc.rpt -verbose 1
 
 write_db $results_dir/6_1_fill.odb
