@@ -4,14 +4,24 @@ set eco_dir $::env(ECO_DIR)
 set results_dir $::env(ECO_RESULTS)
 file mkdir $results_dir
 
-# Read the spliced DEF on the release database's technology and masters
+# Read the spliced DEF on the release database's technology and masters,
+# and keep the release's supply connection rules, which DEF does not carry
 read_db $::env(RELEASE_DB)
+set connections {}
+foreach rule [[ord::get_db_block] getGlobalConnects] {
+  set net [$rule getNet]
+  lappend connections [list [$net getName] [$net getSigType] [$rule getInstPattern] [$rule getPinPattern]]
+}
 foreach point [[ord::get_db_block] getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
 odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $eco_dir/spliced.def
 set block [ord::get_db_block]
+foreach rule $connections {
+  lassign $rule net type instances pins
+  add_global_connection -net $net -inst_pattern $instances -pin_pattern $pins [expr {$type eq "POWER" ? "-power" : "-ground"}]
+}
 
 # Mark the spare cells and their tie nets dont_touch again, which DEF does
 # not carry
