@@ -10,6 +10,7 @@ SYNTHESIZE := tools/synthesize.sh
 PROVE_EQUAL := tools/equivalence.sh
 RUN_ROUTER = $(ROUTER) -exit -no_init -threads $(THREADS)
 export SIMULATE := $(abspath tools/simulate.sh)
+export WIRING_CHECK := $(abspath tools/wiring_check.tcl)
 
 # Versions, so that a new tool reruns its steps
 SYNTHESIS_VERSION = $(shell $(SYNTHESIS) --version 2>&1 | tail -1)
