@@ -379,17 +379,26 @@ if {![llength $matching]} {
   fail "no net within six gates of the stages carries the port reset"
 }
 set port_reset [lindex $matching 0]
-set old_driver [driver_iterm $port_reset]
-puts "spare_patch: port reset root: [$port_reset getName], driven by [iterm_name $old_driver],\
+set root_driver [driver_iterm $port_reset]
+puts "spare_patch: port reset root: [$port_reset getName], driven by [iterm_name $root_driver],\
   [llength [$port_reset getITerms]] pins; [llength $matching] nets carry it"
 
-# Pick the group for the port reset by the pins that it joins
-set anchors [list $stage_pin(2) $stage_pin(3) $old_driver]
-foreach iterm [$port_reset getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend anchors $iterm
-  }
+# Drive the root's inverter from the new multiplexer, so that the root net
+# keeps its wiring, which reaches M5. The inverter's input then carries the
+# port reset inverted, and the old cone's last gate is taken off it.
+set root_inverter [$root_driver getInst]
+if {![string match INV* [[$root_inverter getMaster] getName]]} {
+  fail "[iterm_name $root_driver] is no inverter, so the root net would have to be rerouted"
 }
+set reset_input [[$root_inverter findITerm A] getNet]
+set old_driver [driver_iterm $reset_input]
+if {[llength [$reset_input getITerms]] != 2} {
+  fail "[$reset_input getName] has [llength [$reset_input getITerms]] pins, not the inverter's and its driver's"
+}
+puts "spare_patch: port reset inverted: [$reset_input getName], driven by [iterm_name $old_driver]"
+
+# Pick the group for the port reset by the pins that it joins
+set anchors [list $stage_pin(2) $stage_pin(3) $old_driver [$root_inverter findITerm A]]
 lassign [rank_groups $groups $anchors "port reset"] reset_group reset_length
 set reset_point [iterm_xy [output_iterm [lindex [dict get $groups $reset_group] 0]]]
 
@@ -499,11 +508,12 @@ foreach vector [lrange $vectors 1 end] {
   lappend kept_values [list $cases $values]
 }
 
-# Rebuild the port reset as a multiplexer: scan_mode low blocks rst_n at the
-# AOI22's A1 input.
+# Rebuild the port reset as a multiplexer into the root's inverter:
+# AOI22 of scan_mode & ~rst_n and ~scan_mode & (stage_2 | stage_3). With
+# scan_mode at 0 its A1 input blocks rst_n.
 set inverter [take_gate $reset_group INVx2]
 set nand [take_gate $reset_group NAND2x1]
-set second_inverter [take_gate $reset_group INVx2]
+set reset_inverter [take_gate $reset_group INVx2]
 set mux [take_gate $reset_group AOI22x1]
 if {$scan_polarity == 1} {
   set scan_net $scan_copy
@@ -515,14 +525,15 @@ if {$scan_polarity == 1} {
   use_gate $inverter [list A $scan_copy] $scan_net
 }
 set reset_state [new_net eco_core_reset_state]
-set reset_clear [new_net eco_core_reset_clear]
+set reset_inverted [new_net eco_reset_inverted]
 use_gate $nand [list A $stage_clear(2) B $stage_clear(3)] $reset_state
-use_gate $second_inverter [list A $reset_state] $reset_clear
-with_touch_lifted [list [$old_driver getInst] $port_reset] {
+use_gate $reset_inverter [list A $reset_copy] $reset_inverted
+with_touch_lifted [list [$old_driver getInst] $reset_input] {
   $old_driver disconnect
 }
-lappend mapping [list [iterm_name $old_driver] [$port_reset getName] -]
-use_gate $mux [list A1 $scan_net A2 $reset_copy B1 $func_net B2 $reset_clear] $port_reset
+touch $reset_input
+lappend mapping [list [iterm_name $old_driver] [$reset_input getName] -]
+use_gate $mux [list A1 $scan_net A2 $reset_inverted B1 $func_net B2 $reset_state] $reset_input
 
 # Clear bit 0 and set bit 1 at an ID read
 set bit_0_inverter [take_gate $id_group INVx2]
