@@ -630,12 +630,12 @@ $(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt &: $(COMPACT_RESULTS)/6_fin
 	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_patch.tcl 2>&1 | tee $(METAL_WORK)/patch.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^spare_patch: wrote' $(METAL_WORK)/patch.log
 
-$(METAL_WORK)/spliced.def: $(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt eco/spare_route.tcl eco/spare_splice.py
+$(METAL_WORK)/spliced.def: $(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt eco/spare_route.tcl eco/spare_splice.py tools/wiring_check.tcl
 	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_route.tcl 2>&1 | tee $(METAL_WORK)/route.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) eco/spare_splice.py --patched $(METAL_WORK)/patched.def --routed $(METAL_WORK)/routed.def \
 		--nets $(METAL_WORK)/eco_nets.txt --output $@
 
-$(METAL_RESULTS)/6_1_fill.odb: $(METAL_WORK)/spliced.def eco/spare_final.tcl
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_WORK)/spliced.def eco/spare_final.tcl tools/wiring_check.tcl
 	mkdir -p $(METAL_RESULTS)
 	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_final.tcl 2>&1 | tee $(METAL_WORK)/final.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(COMPACT_RESULTS)/scan_chains.txt $(COMPACT_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/
@@ -648,10 +648,12 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
 
 $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_final.gds ;
 
-# Cells, wires and layers of release 2.1 against release 2.0
+# Cells, wires and layers of release 2.1 against release 2.0. The change
+# keeps to M1 to M4 and their vias, so V4 and everything above must not move.
+METAL_FROZEN_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
 compact-eco-check: $(METAL_RESULTS)/6_final.def $(METAL_WORK)/eco_nets.txt scripts/metal_only.py
 	$(PYTHON) scripts/metal_only.py --start $(COMPACT_RESULTS)/6_final.def --final $(METAL_RESULTS)/6_final.def \
-		--nets $(METAL_WORK)/eco_nets.txt 2>&1 | tee $(METAL_WORK)/metal_only.log; test $${PIPESTATUS[0]} -eq 0
+		--nets $(METAL_WORK)/eco_nets.txt --frozen-layers "$(METAL_FROZEN_LAYERS)" 2>&1 | tee $(METAL_WORK)/metal_only.log; test $${PIPESTATUS[0]} -eq 0
 
 # Parasitics of the new layout, extracted from its DEF as sign-off extracts
 # them, and the timing ECO check on them, which must find nothing to repair

@@ -39,13 +39,18 @@ foreach net [$block getNets] {
 }
 puts "spare_final: $marked spare cells marked dont_touch"
 
-# Count the faults in the wiring, the antenna violations and the router's
-# violations over the whole layout
-set faults [check_wiring]
-puts "spare_final: check_wiring reports $faults faults"
+# Count the wiring faults, antenna violations and rule violations over the
+# whole layout, and fail on any of the first two
+source $::env(WIRING_CHECK)
+set faults [wiring_faults]
+puts "spare_final: $faults wiring faults"
 set antennas [check_antennas]
 puts "spare_final: check_antennas reports $antennas violations"
-detailed_route -check_only -output_drc $eco_dir/final_drc.rpt -verbose 1
+drt::check_drc -output_file $eco_dir/final_drc.rpt
+if {$faults != 0 || $antennas != 0} {
+  puts "spare_final: FAIL, $faults wiring faults and $antennas antenna violations"
+  exit 1
+}
 
 write_db $results_dir/6_1_fill.odb
 puts "spare_final: wrote $results_dir/6_1_fill.odb"

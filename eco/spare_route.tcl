@@ -63,13 +63,20 @@ foreach net [$block getNets] {
 }
 puts "spare_route: $held nets held, $shapes shapes and vias made special"
 
-# Route the patch's nets on M2 to M4
+# Route the patch's nets on M2 to M4. Wires on M1 entered one tie pin twice
+# and closed a loop through the pin's shape, so M1 is left to the vias.
 set_routing_layers -signal M2-M4
-global_route -guide_file $eco_dir/route.guide -verbose
-detailed_route -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M4 \
-  -bridge_antennas -verbose 1
-set open_count [check_wiring]
-puts "spare_route: check_wiring reports $open_count faults"
+global_route -verbose
+detailed_route -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M4 -verbose 1
+
+# Fail on any fault that the router's wiring check finds
+source $::env(WIRING_CHECK)
+set faults [wiring_faults]
+puts "spare_route: $faults wiring faults"
+if {$faults != 0} {
+  puts "spare_route: FAIL, the routed nets have wiring faults"
+  exit 1
+}
 
 write_def $eco_dir/routed.def
 puts "spare_route: wrote $eco_dir/routed.def"
