@@ -619,8 +619,8 @@ METAL_SESSION = RELEASE_DB=$(COMPACT_RESULTS)/6_final.odb ECO_DIR=$(METAL_WORK) 
 METAL_FLOW_RUN = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/compact.mk) WORK_HOME=$(abspath $(COMPACT_FLOW)) \
 	SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) FLOW_VARIANT=$(METAL_VARIANT)
 
-.PHONY: compact-eco-patch compact-eco-route compact-eco-layout compact-eco-check compact-eco-parasitics \
-	compact-eco-timing-check
+.PHONY: compact-eco-patch compact-eco-route compact-eco-layout compact-eco-check compact-eco-equiv \
+	compact-eco-parasitics compact-eco-timing-check
 compact-eco-patch: $(METAL_WORK)/patched.def
 compact-eco-route: $(METAL_WORK)/spliced.def
 compact-eco-layout: $(METAL_RESULTS)/6_final.gds
@@ -654,6 +654,17 @@ METAL_FROZEN_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
 compact-eco-check: $(METAL_RESULTS)/6_final.def $(METAL_WORK)/eco_nets.txt scripts/metal_only.py
 	$(PYTHON) scripts/metal_only.py --start $(COMPACT_RESULTS)/6_final.def --final $(METAL_RESULTS)/6_final.def \
 		--nets $(METAL_WORK)/eco_nets.txt --frozen-layers "$(METAL_FROZEN_LAYERS)" 2>&1 | tee $(METAL_WORK)/metal_only.log; test $${PIPESTATUS[0]} -eq 0
+
+# Release 2.1's routed netlist proved equal to its own synthesis, and that
+# to the patched RTL, by the project's equivalence chain. Release 2.0's
+# routed-netlist proof compares with the release 1.1 synthesis and fails on
+# the new revision, so release 2.1 has this check in its place.
+# METAL_EQUIV_NETLIST names another netlist to prove.
+METAL_EQUIV_NETLIST ?= $(METAL_RESULTS)/6_final.v
+compact-eco-equiv: $(METAL_EQUIV_NETLIST) $(RELEASE_2_1_NETLIST)
+	rm -rf $(METAL_WORK)/equiv && mkdir -p $(METAL_WORK)/equiv
+	$(PROVE_EQUAL) $(METAL_EQUIV_NETLIST) $(RELEASE_2_1_NETLIST) $(RELEASE_2_1_SYNTH)/hints $(RELEASE_2_1_SYNTH)/rtl.f \
+		$(METAL_WORK)/equiv $(THREADS)
 
 # Parasitics of the new layout, extracted from its DEF as sign-off extracts
 # them, and the timing ECO check on them, which must find nothing to repair
