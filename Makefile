@@ -681,14 +681,17 @@ $(METAL_PARASITICS)/SS.spef: $(METAL_RESULTS)/6_final.def eco/spare_parasitics.t
 	cp $(METAL_PARASITICS)/extracted.spef $(METAL_PARASITICS)/FF.spef
 	mv $(METAL_PARASITICS)/extracted.spef $@
 
-# The report gives each corner's worst slack, the paths through the spare
-# gates in use and the registers that rst_n reaches in func mode.
+# The report gives each mode's worst slack at each corner, the paths through
+# the spare gates in use and the registers that rst_n reaches.
 compact-eco-timing-check: $(METAL_PARASITICS)/SS.spef eco/spare_timing.tcl
 	mkdir -p $(METAL_WORK)/timing
 	ROUTED_DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_PARASITICS) ECO_DIR=$(METAL_WORK)/timing \
 	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(METAL_WORK)/timing/eco.log
-	ROUTED_DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_PARASITICS) SDC_FILE=$(abspath $(SDC)) \
-	$(RUN_ROUTER) eco/spare_timing.tcl 2>&1 | tee $(METAL_WORK)/timing/report.log; test $${PIPESTATUS[0]} -eq 0
+	for mode in func shift; do \
+		ROUTED_DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_PARASITICS) SDC_FILE=$(abspath $(SDC)) SDC_MODE=$$mode \
+		$(RUN_ROUTER) eco/spare_timing.tcl 2>&1 | tee $(METAL_WORK)/timing/report_$$mode.log; \
+		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 	@grep -q '^eco: nothing to repair' $(METAL_WORK)/timing/eco.log || { echo "compact-eco-timing-check: FAIL, the timing ECO found work or did not run (see $(METAL_WORK)/timing/eco.log)"; exit 1; }
 
 # Continuous integration

@@ -15,7 +15,7 @@ foreach {corner suffix} {slow SS fast FF} {
   read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
 }
 read_db $::env(ROUTED_DB)
-set ::SDC_MODE func
+set ::SDC_MODE $::env(SDC_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_spef -corner slow $::env(SPEF_DIR)/SS.spef
@@ -23,7 +23,7 @@ read_spef -corner fast $::env(SPEF_DIR)/FF.spef
 
 # Report the worst slack of each corner
 foreach {corner label} {slow SS fast FF} {
-  puts [format "spare_timing: %s setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label \
+  puts [format "spare_timing: %s %s setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $::SDC_MODE $label \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] \
     [sta::total_negative_slack -corner $corner -max]]
 }
@@ -45,20 +45,20 @@ foreach gate $gates {
   foreach {corner label kind} {slow SS max fast FF min} {
     set path [lindex [find_timing_paths -through $pin -corner $corner -path_delay $kind -group_path_count 1] 0]
     if {$path eq ""} {
-      puts "spare_timing: $gate $label [expr {$kind eq "max" ? "setup" : "hold"}]: no constrained path"
+      puts "spare_timing: $::SDC_MODE $gate $label [expr {$kind eq "max" ? "setup" : "hold"}]: no constrained path"
       continue
     }
-    puts [format "spare_timing: %s %s %s: slack %.1f ps, from %s to %s" $gate $label \
+    puts [format "spare_timing: %s %s %s %s: slack %.1f ps, from %s to %s" $::SDC_MODE $gate $label \
       [expr {$kind eq "max" ? "setup" : "hold"}] [sta::time_sta_ui [$path slack]] \
       [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
   }
 }
 
-# Count the registers that rst_n reaches in func mode, where scan_mode is 0
+# Count the registers that rst_n reaches; in func mode scan_mode is 0
 set ends {}
 foreach path [find_timing_paths -from [get_ports rst_n] -corner slow -path_delay max -group_path_count 100000 \
   -endpoint_path_count 1 -unique_paths_to_endpoint] {
   lappend ends [get_full_name [$path endpoint]]
 }
 set ends [lsort -unique $ends]
-puts "spare_timing: rst_n reaches [llength $ends] endpoints in func mode: [join [lrange $ends 0 4] {, }][expr {[llength $ends] > 5 ? ", ..." : ""}]"
+puts "spare_timing: rst_n reaches [llength $ends] endpoints in $::SDC_MODE mode: [join [lrange $ends 0 4] {, }][expr {[llength $ends] > 5 ? ", ..." : ""}]"
