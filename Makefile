@@ -607,11 +607,12 @@ release-2.1-bench: release-2.1-src
 # Metal-only layout of release 2.1
 # Release 2.0's routed database takes two changes on its spare gates alone:
 # the core port reset rebuilt as a multiplexer on scan_mode, and the ID
-# register's revision raised to 2. The patch joins spare gates to the nets
-# that it finds by query; a scratch design from the patched DEF routes the
-# changed nets with every other net held as special wiring; their routing is
-# spliced into the patched DEF. Each stage saves its files in build/compact/eco,
-# and the release database (make compact-final) is read and never written.
+# register's revision raised to 2. The patch joins spare gates to nets that
+# it finds by query. A scratch design from the patched DEF then routes the
+# changed nets with every other net held as special wiring, and their routing
+# is spliced into the patched DEF. Each stage saves its files in
+# build/compact/eco, and the release database (make compact-final) is read
+# and never written.
 METAL_WORK := $(COMPACT_WORK)/eco
 METAL_VARIANT := metal_eco
 METAL_RESULTS := $(COMPACT_FLOW)/results/asap7/$(TOP)/$(METAL_VARIANT)
@@ -693,6 +694,31 @@ compact-eco-timing-check: $(METAL_PARASITICS)/SS.spef eco/spare_timing.tcl
 		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 	@grep -q '^eco: nothing to repair' $(METAL_WORK)/timing/eco.log || { echo "compact-eco-timing-check: FAIL, the timing ECO found work or did not run (see $(METAL_WORK)/timing/eco.log)"; exit 1; }
+
+# Hand-off views of release 2.1, with the activity of release 2.1's
+# testbench on its routed netlist and release 2.0's bump feed.
+# compact-eco-update-views copies the text views to views/release_2.1/.
+METAL_VIEWS := $(METAL_WORK)/views
+METAL_ACTIVITY := $(METAL_WORK)/activity/workload.saif
+METAL_IR_SOURCES := signoff/$(COMPACT).ir_sources.toml
+
+.PHONY: compact-eco-activity compact-eco-views compact-eco-update-views
+compact-eco-activity: $(METAL_ACTIVITY)
+
+$(METAL_ACTIVITY): $(METAL_RESULTS)/6_final.gds $(RELEASE_2_1_SRC)/patched $(SIMULATE)
+	rm -f $@ && mkdir -p $(@D)
+	$(PYTHON) $(RELEASE_2_1_SRC)/flow/ir_activity.py --netlist $(METAL_RESULTS)/6_final.v --work $(@D) --output $@ \
+		--threads $(THREADS)
+
+compact-eco-views: IR_SOURCES := $(METAL_IR_SOURCES)
+compact-eco-views: LIMITS := signoff/$(COMPACT).limits.toml
+compact-eco-views: $(METAL_RESULTS)/6_final.gds $(METAL_ACTIVITY) $(METAL_IR_SOURCES) flow/write_views.tcl \
+	flow/check_view_sdc.tcl flow/pin_file.py flow/scan_view.py flow/ir_view.py
+	$(call build_views,$(METAL_RESULTS),$(METAL_VIEWS),$(METAL_ACTIVITY))
+
+compact-eco-update-views:
+	@for view in $(TEXT_VIEWS); do test -s $(METAL_VIEWS)/$$view || { echo "compact-eco-update-views: $(METAL_VIEWS)/$$view is missing, run make compact-eco-views"; exit 1; }; done
+	mkdir -p views/release_2.1 && cp $(addprefix $(METAL_VIEWS)/,$(TEXT_VIEWS)) views/release_2.1/
 
 # Continuous integration
 # CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
