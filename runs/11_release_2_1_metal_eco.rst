@@ -158,6 +158,12 @@ Sign-off was run in parts, each with ``-j 2``:
      - pass, 6 of 6
    * - ``--only slack,electrical``
      - slack 36 of 36, electrical 13 of 13
+   * - ``--only faults``
+     - 2 of 2: release 2.0's revision caught by the bench's ``lengths`` run ("ID:
+       read 0xe5d00401 from 0x000, expected 0xe5d00402"), and release 2.0's port
+       reset cone caught by the crossing check, where ``rst_n`` reaches
+       ``u_input_port.ready_copy``, ``s_axis_tready`` and the output port's
+       registers without a synchronizer
 
 Timing
 ------
@@ -210,6 +216,6 @@ Not run
 
 No full sign-off of release 2.1 was run, so ``rtl``, ``bench``, ``gatesim``,
 ``clocks``, ``routing``, ``antenna``, ``drc``, ``lvs``, ``power``, ``ir``,
-``faults``, ``rebuilt`` and ``record`` are unchecked on it. Neither fault of the
-configuration has been planted by sign-off. Release 2.1 has no branch in ``make
-signoff`` yet.
+``rebuilt`` and ``record`` are unchecked on it. The views under
+``views/release_2.1/`` were built (``make compact-eco-views``) but not held to a new
+build by sign-off. Release 2.1 has no branch in ``make signoff`` yet.

@@ -207,8 +207,8 @@ run is in this folder.
      - 0
      - as release 2.0, no cell changed
    * - Release 2.1 (11), sign-off in parts
-     - lock, frozen, goals, crossings, equiv, slack and electrical pass; the rest
-       not run
+     - lock, frozen, goals, crossings, equiv, slack, electrical and faults pass;
+       the rest not run
      - +10.5 (sign-off)
      - 0
      - +3.4 (sign-off)

@@ -14,10 +14,10 @@ design = "eco/release_2_1_design.json"
 # netlist this layout keeps but for the nine spare gates. The rtl check's
 # longest SAT pass, over the radix engines and the drain controller's address
 # adders, took up to 412 s under load on that netlist, and five times the
-# 180 s cut-off is 900 s (the run record of release 2.0, section Time of the
-# rtl check). A configuration does not inherit the factor, and a cut-off pass
-# makes the check fail through its second reading of the RTL. The factor only
-# lengthens time-outs: nothing that is judged changes.
+# 180 s cut-off is 900 s. A cut-off pass makes the check fail through its
+# second reading of the RTL (the run record of release 2.0, section The rtl
+# check's time-out), and a configuration does not inherit the factor. The
+# factor only lengthens time-outs: nothing that is judged changes.
 patience = 5
 
 [vars]
