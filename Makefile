@@ -683,7 +683,8 @@ $(METAL_PARASITICS)/SS.spef: $(METAL_RESULTS)/6_final.def eco/spare_parasitics.t
 	mv $(METAL_PARASITICS)/extracted.spef $@
 
 # The report gives each mode's worst slack at each corner, the paths through
-# the spare gates in use and the registers that rst_n reaches.
+# the spare gates in use and the registers that rst_n reaches. The timing ECO
+# judges func mode alone, so each mode's report also fails below its margin.
 compact-eco-timing-check: $(METAL_PARASITICS)/SS.spef eco/spare_timing.tcl
 	mkdir -p $(METAL_WORK)/timing
 	ROUTED_DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_PARASITICS) ECO_DIR=$(METAL_WORK)/timing \

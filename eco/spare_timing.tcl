@@ -28,6 +28,14 @@ foreach {corner label} {slow SS fast FF} {
     [sta::total_negative_slack -corner $corner -max]]
 }
 
+# Judge the mode by the timing ECO's margin, as no cell may change here
+set margin_ps 2.0
+set setup [sta::worst_slack -corner slow -max]
+set hold [sta::worst_slack -corner fast -min]
+set verdict [expr {$setup >= $margin_ps && $hold >= $margin_ps ? "PASS" : "FAIL"}]
+puts [format "spare_timing: %s %s mode, setup %.1f ps at SS and hold %.1f ps at FF against %.1f ps" \
+  $verdict $::SDC_MODE $setup $hold $margin_ps]
+
 # Report the paths through each spare gate in use, setup at SS and hold at FF
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -62,3 +70,7 @@ foreach path [find_timing_paths -from [get_ports rst_n] -corner slow -path_delay
 }
 set ends [lsort -unique $ends]
 puts "spare_timing: rst_n reaches [llength $ends] endpoints in $::SDC_MODE mode: [join [lrange $ends 0 4] {, }][expr {[llength $ends] > 5 ? ", ..." : ""}]"
+
+if {$verdict ne "PASS"} {
+  exit 1
+}
