@@ -384,8 +384,9 @@ puts "spare_patch: port reset root: [$port_reset getName], driven by [iterm_name
   [llength [$port_reset getITerms]] pins; [llength $matching] nets carry it"
 
 # Drive the root's inverter from the new multiplexer, so that the root net
-# keeps its wiring, which reaches M5. The inverter's input then carries the
-# port reset inverted, and the old cone's last gate is taken off it.
+# keeps its pins and wiring. A root wired above M4 would lose that wiring to
+# the reroute. The inverter's input then carries the port reset inverted, and
+# the old cone's last gate is taken off it.
 set root_inverter [$root_driver getInst]
 if {![string match INV* [[$root_inverter getMaster] getName]]} {
   fail "[iterm_name $root_driver] is no inverter, so the root net would have to be rerouted"

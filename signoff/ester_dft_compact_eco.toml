@@ -11,12 +11,15 @@ name = "ester_dft_compact_eco"
 design = "eco/release_2_1_design.json"
 
 # Time-outs at five times the command's own, as for release 2.0, whose
-# netlist this layout keeps but for the nine spare gates. The rtl check's
-# longest SAT pass, over the radix engines and the drain controller's address
-# adders, took up to 412 s under load on that netlist, and five times the
-# 180 s cut-off is 900 s. A cut-off pass makes the check fail through its
-# second reading of the RTL (the run record of release 2.0, section The rtl
-# check's time-out), and a configuration does not inherit the factor. The
+# netlist this layout keeps but for the nine spare gates' connections. The
+# rtl check's longest SAT pass, at a conflict limit of 3,000 over the radix
+# engines' terms and products and the drain controller's modular address
+# adders, took 118 s alone on release 2.0's layout of commit 59e4c01, and
+# up to 412 s under a heavy load on the release 1.1 synthesized netlist; five
+# times the 180 s cut-off is 900 s, over twice that. A cut-off pass makes the
+# check fail through its second reading of the RTL (the run record of release
+# 2.0, section The rtl check's time-out), and a configuration does not
+# inherit the factor. The rtl check has not been run on release 2.1. The
 # factor only lengthens time-outs: nothing that is judged changes.
 patience = 5
 
