@@ -1,13 +1,15 @@
 Release 2.1: metal-only ECO on release 2.0
 ==========================================
 
-Release 2.1 takes release 2.0's routed database as commit 3967a77 lays it out (no pin
-swaps in timing repair, and the port-register move that skips gated registers). That
-database was rebuilt with ``make eco-synth`` and ``make compact-final`` on three
-threads, and its final DEF is byte for byte the one of the main build. The ECO
-scripts had first been written against an older layout of release 2.0. They find
-their nets by query, so the mapping ran on the new database unchanged, but two of
-its results had to be mended before the layout was clean.
+Release 2.1 takes release 2.0's routed database as commit 59e4c01 lays it out,
+with the tree step's repair and global routing's repairs keeping the logic. That
+database was rebuilt in a checkout of release 2.1 with ``make eco-synth`` and ``make
+compact-final`` on three threads, and its final DEF is byte for byte the one built
+on the main branch (MD5 ``27c7b48813c0c8c3ce6abf8dfbf67cf7``). Every figure below
+comes from the ECO stages rerun on that database, unless it is marked as the earlier
+try at the end of this record. The scripts find their nets by query, so the mapping
+ran unchanged and no stage broke. The timing report now judges each mode on its
+own (section Timing).
 
 Mapping
 -------
@@ -15,12 +17,13 @@ Mapping
 ``make compact-eco-patch`` ranks the 56 spare groups by the summed distance from
 each group's tie cell to the pins that a change joins, and takes the nearest. For
 the port reset these are the QN pins of ``u_core_reset.stage_2`` and ``stage_3``,
-the old cone's last gate and the input of the inverter that drives the port reset
-net. Group 21 lies 17.4 um from them and the next group, 33, 72.0 um. For the ID
-revision they are the D pins of ``u_registers.response_data[1:0]``, their old
-drivers and the drivers of the address decode and the load enable, which the patch
-finds by case analysis over 15 vectors of an ID read. Group 45 lies 92.8 um from
-them and the next, 44, 156.3 um.
+the old cone's last gate (the AO32 ``_118814_``) and the input of the inverter
+``_118815_`` that drives the port reset net ``_055080_``. Group 21 lies 19.7 um
+from these four pins and the next group, 33, 69.4 um. For the ID revision they are
+the D pins of ``u_registers.response_data[1:0]``, their old drivers and the drivers
+of the address decode and the load enable, which the patch finds by case analysis
+over 15 vectors of an ID read. Group 45 lies 81.9 um from these six pins and the
+next, 44, 145.6 um.
 
 .. list-table::
    :header-rows: 1
@@ -34,28 +37,27 @@ them and the next, 44, 156.3 um.
      - ``spare_21_0`` INVx2
      - 21
      - 118.260, 77.760
-     - ``scan_mode`` from its inverted copy ``_015015_``
+     - ``scan_mode`` from its inverted copy ``_015015_``, a pin 5.4 um from the group
    * - port reset
      - ``spare_21_1`` INVx2
      - 21
      - 118.476, 77.760
-     - ``rst_n`` inverted, from its copy ``net4250``
+     - ``rst_n`` inverted, from its copy ``net4923``, a pin 2.5 um from the group
    * - port reset
      - ``spare_21_2`` NAND2x1
      - 21
      - 118.692, 77.760
-     - ``stage_2 | stage_3`` from the stages' QN outputs
+     - ``stage_2 | stage_3`` from the stages' QN outputs ``_013724_`` and ``_013631_``
    * - port reset
      - ``spare_21_6`` AOI22x1
      - 21
      - 119.988, 77.760
-     - the multiplexer, into the inverter ``rebuffer2228``, which drives the port
-       reset net ``net2228``
+     - the multiplexer, into ``_055079_``, the input of the inverter ``_118815_``
    * - ID revision
      - ``spare_45_0`` INVx2
      - 45
      - 118.260, 117.990
-     - bit 0's old next state inverted
+     - bit 0's old next state ``_068391_`` inverted
    * - ID revision
      - ``spare_45_6`` AOI22x1
      - 45
@@ -65,7 +67,7 @@ them and the next, 44, 156.3 um.
      - ``spare_45_1`` INVx2
      - 45
      - 118.476, 117.990
-     - bit 1's old next state inverted
+     - bit 1's old next state ``_068393_`` inverted
    * - ID revision
      - ``spare_45_2`` NAND2x1
      - 45
@@ -78,144 +80,184 @@ them and the next, 44, 156.3 um.
      - bit 1's next state, set at an ID read
 
 The multiplexer is AOI22 of ``scan_mode & ~rst_n`` and ``~scan_mode & (stage_2 |
-stage_3)``. With ``scan_mode`` at 0 its A1 input holds the first term at 0, so
-``rst_n`` stops at A2. The patch checks the port reset at all 16 combinations of
-``scan_mode``, ``rst_n`` and the two stages, and the ID bits at the ID read and at
-its 14 neighbours, in the database itself.
+stage_3)``, and the inverter ``_118815_`` turns its output into the port reset.
+With ``scan_mode`` at 0 its A1 input holds the first term at 0, so ``rst_n`` stops
+at A2. The AO32 ``_118814_`` loses its output net and is left in place. The patch
+checks the port reset at all 16 combinations of ``scan_mode``, ``rst_n`` and the two
+stages, and the ID bits at the ID read and at its 14 neighbours, in the database
+itself::
 
-Port reset root on M5
----------------------
+   spare_patch: PASS port reset: scan_mode ? ~rst_n : stage_2 | stage_3 at all 16 inputs, rst_n blocked at spare_21_6/A1 in func mode
+   spare_patch: PASS ID bits: 0 and 1 at an ID read, as before under 14 other vectors
 
-On the new database the port reset root, ``net2228``, is the output of an inverter
-that timing repair put in, and its wiring reaches M5. The first run drove that net
-from the AOI22 directly, which rerouted it on M2 to M4 and took its M5 and V4 wire
-away. The multiplexer now drives the inverter's input instead, in the inverted form
-above, so the root net keeps its wiring and the old AO32 is left unloaded.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Driven net
-     - Gates of group 21
-     - Distance to its pins
-     - Layers changed
-   * - ``net2228`` (root)
-     - 2 INV, NAND2, AOI22
-     - 65.7 um
-     - M1 to M5, V1 to V4
-   * - ``_055079_`` (root's inverter input)
-     - 2 INV, NAND2, AOI22
-     - 17.4 um
-     - M1 to M4, V1 to V3
+The patch drives the root's inverter and not the root net, because a root wired
+above M4 would lose that wiring when the net is routed afresh. On this layout the
+root ``_055080_`` is wired on M2 and M3 alone and keeps its three pins and its
+wires.
 
 Routing
 -------
 
-The router first ran the tie net ``spare_21_low`` on M1 into one OAI22 pin twice,
-which closed two loops through the pin's shape::
+``make compact-eco-route`` holds the other 88,237 nets as special wiring (1,696,255
+shapes and vias) and routes the 19 changed nets on M2 to M4. M1 is left to the
+vias because of the tie-net loops of the earlier try. The router reports::
 
-   Loop spare_21_low M1 (120.771, 77.949)
-   Loop spare_21_low M1 (120.987, 77.949)
+   Total wire length = 167 um.
+   Total wire length on LAYER M2 = 6 um.
+   Total wire length on LAYER M3 = 106 um.
+   Total wire length on LAYER M4 = 54 um.
+   Total number of vias = 278.
+   [INFO DRT-0199]   Number of violations = 0.
+   spare_route: 0 wiring faults
 
-The router does not count loops as violations, and other seeds gave the same
-loops. With M2 as the lowest routing layer they are gone. The 19 nets route in
-173 um (M2 7 um, M3 108 um, M4 57 um) with 307 vias, no violation, no wiring fault
-and no antenna violation, and the rule check of the whole layout finds nothing. The
-routing and final stages now fail on any wiring fault, and the final stage on any
-antenna violation.
+The splice takes the 19 nets' statements alone. ``make compact-eco-layout`` then
+finds no wiring fault, no antenna violation (0 net and 0 pin violations) and no rule
+violation over the whole layout, and the stock flow's report and GDS merge write the
+variant's final files. The flow's final report gives the same worst setup as
+release 2.0's (-46.9 ps, ``scan_en`` to ``u_apb_slave.apb_prdata[28]``, TNS
+-2,149.5 ps against -2,149.2 ps). This is the flow's own reading and not a sign-off
+figure.
 
 Checks
 ------
 
 ``make compact-eco-check`` compares the final DEF with release 2.0's::
 
-   cells: 201594 at the start, 201594 now; 0 added, 0 removed, 0 resized, 0 moved
-   nets: 89488 at the start, 89496 now; 19 with other pins, 19 with other wires
+   cells: 201978 at the start, 201978 now; 0 added, 0 removed, 0 resized, 0 moved
+   pins: 242, 0 changed
+   nets: 88248 at the start, 88256 now; 19 with other pins, 19 with other wires
    layers changed: M1 (19 nets), V1 (19 nets), M2 (19 nets), V2 (17 nets), M3 (17 nets), V3 (17 nets), M4 (17 nets)
-   clock nets: 511, 0 changed
+   clock nets: 414, 0 changed
+
+M1 is counted for the vias down to the cells' pins, as no change net has an M1
+wire. With ``_055079_`` left off the list of change nets the check fails (``FAIL
+nets: 1 nets outside the change differ, _055079_``).
 
 ``make compact-eco-equiv`` proves the patched RTL equal to release 2.1's synthesis
-and that equal to the routed netlist, register by register, in 77 s on three
-threads. With release 2.0's routed netlist in place of release 2.1's it fails::
+and that equal to the routed netlist, register by register, in 67 s on three
+threads. With release 2.0's routed netlist in place of release 2.1's
+(``METAL_EQUIV_NETLIST``) it fails::
 
    Found difference for PO: u_registers.response_data[0]$_DFFE_PP_:data (index 0)
    Found difference for PO: u_registers.response_data[1]$_DFFE_PP_:data (index 1)
    Verdict: NOT-EQUIVALENT (exit 1)
 
-Sign-off was run in parts, each with ``-j 2``:
+Timing
+------
+
+``make compact-eco-timing-check`` extracts the layout's DEF as sign-off does and
+times it with the flow's reading of the SDC. The same extraction and reports were
+run by hand on release 2.0's final DEF. The two releases give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own extraction)
+     - Release 2.0
+     - Release 2.1
+   * - setup, ``func`` at SS
+     - +9.7 ps (TNS 0)
+     - +9.7 ps (TNS 0)
+   * - setup, ``shift`` at SS
+     - +685.4 ps
+     - +685.4 ps
+   * - hold at FF, both modes
+     - +2.3 ps
+     - +2.3 ps
+   * - spare gates' paths, ``func``, setup at SS and hold at FF
+     - n/a
+     - +281.0 ps and +56.5 ps or more
+   * - endpoints that ``rst_n`` reaches in ``func``
+     - 271
+     - 1 (``u_core_reset.stage_1``)
+
+The worst setup path runs from ``u_lane_pair_1.butterfly_first_pass`` to
+``u_lane_pair_1.lanes[0].u_radix.pre_add_held[1][16]``, and the worst hold path from
+``scan_in[0]`` to the scan input of ``u_sets.kernel_table[6][53]``. Neither touches
+an ECO net. Sign-off's slack check gives release 2.0 +9.9 ps setup and +6.4 ps hold
+(commit 59e4c01), because it counts port paths from the mean clock arrival. It
+was not run on release 2.1.
+
+The timing ECO finds nothing to repair (``eco: worst setup slack 9.7 ps, worst hold
+slack 2.3 ps``). It reads ``func`` mode alone, so the report of each mode now also
+fails below the ECO's margin of 2.0 ps::
+
+   spare_timing: PASS func mode, setup 9.7 ps at SS and hold 2.3 ps at FF against 2.0 ps
+   spare_timing: PASS shift mode, setup 685.4 ps at SS and hold 2.3 ps at FF against 2.0 ps
+
+With the hold uncertainty raised from 8 to 10 ps in a copy of the constraints, the
+``func`` report fails at +0.3 ps hold. Note that the hold figure stands only 0.3 ps
+over the margin.
+
+The 414 clock nets are those of release 2.0, so the port registers keep release
+2.0's arrivals, which the project's clock tree check puts within +24.9 ps at SS
+(commit 59e4c01). That check was not rerun on release 2.1.
+
+Views
+-----
+
+``make compact-eco-activity`` ran release 2.1's patched testbench twice on the
+routed netlist (both runs passing, 710 s on three threads), and ``make
+compact-eco-views`` built the views. The IR view gives a worst drop of 1.80% on VDD
+and 1.61% on VSS and 170.1 mW, estimates that rest on the SRAM's typical-only
+model, as for release 2.0. The pin file, scan chains and both constraint files equal
+release 2.0's, and the LEF holds release 2.0's lines with the supply pins first.
+
+Sign-off in parts
+-----------------
+
+A full sign-off of release 2.1 was not run. Each part below ran alone with ``-j 1``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - ``--only lock,frozen,goals,crossings``
-     - lock 2 of 2, crossings 10 of 10 (84 crossings, none from ``rst_n`` in
-       ``func`` but its synchronizer's), frozen 19 of 19 (0 cells added, removed,
-       resized or moved, 19 nets rerouted); goals pass on the five ECO figures and
-       have no figure for the seven that need the bench and placement
+   * - ``--only frozen,goals,crossings``
+     - frozen 19 of 19 (0 cells added, removed, resized or moved, 19 nets rerouted),
+       crossings 10 of 10 (84 crossings), goals 5 of 12: the five ECO goals pass and
+       the limits' seven others have no figure without the bench and placement.
+       ``SIGNOFF FAIL ester_dft_compact_eco (not signed off): 2 passed; failed: goals``
    * - ``--only equiv``
-     - pass, 6 of 6
-   * - ``--only slack,electrical``
-     - slack 36 of 36, electrical 13 of 13
+     - equiv 6 of 6 in 42 s. ``SIGNOFF PARTIAL ester_dft_compact_eco (not signed off):
+       1 passed``
    * - ``--only faults``
-     - 2 of 2: release 2.0's revision caught by the bench's ``lengths`` run ("ID:
-       read 0xe5d00401 from 0x000, expected 0xe5d00402"), and release 2.0's port
-       reset cone caught by the crossing check, where ``rst_n`` reaches
-       ``u_input_port.ready_copy``, ``s_axis_tready`` and the output port's
-       registers without a synchronizer
-
-Timing
-------
-
-Sign-off gives the figures below. The extraction of ``make compact-eco-parasitics``
-timed with the flow's reading of the SDC gives the same worst figures on release
-2.0's DEF and on release 2.1's, so the ECO moves none of them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Sign-off, release 2.1
-     - Own extraction, release 2.0
-     - Own extraction, release 2.1
-   * - setup, ``func`` at SS
-     - +10.5 ps
-     - -14.0 ps (TNS -19.8 ps)
-     - -14.0 ps (TNS -14.0 ps)
-   * - setup, ``shift`` at SS
-     - +684.2 ps
-     - +684.2 ps
-     - +684.2 ps
-   * - hold at FF, both modes
-     - +3.4 ps
-     - +11.2 ps
-     - +11.2 ps
-   * - spare gates' paths, setup at SS and hold at FF
-     - not reported
-     - n/a
-     - +227.2 ps and +43.7 ps or more
-
-Sign-off's worst hold is ``scan_in[0]`` to ``u_sets.fill_table[4][32]``'s scan
-input, and its worst ``func`` setup a lane pair's register to register path. The
-own extraction's worst setup, ``m_axis_tready`` to
-``u_output_port.skid_data[28]``, is a port path, which sign-off counts from the
-mean clock arrival and the flow's reading does not. Release 2.0's two other misses
-there, ``u_registers.late_count[9]`` and ``[14]`` at about -2 ps, ran through the
-old port reset cone and are gone. ``make compact-eco-timing-check`` fails because
-the timing ECO finds that -14.0 ps to repair, and no cell may change in this
-release.
-
-The clock tree check of the project (``make own-check-clock_tree_SS``) fails on the
-port registers of release 2.0's new layout, and so on release 2.1, whose clock nets
-are unchanged: up to +71.2 ps from the mean arrival at SS (91 registers outside the
-30 ps window, most of them in ``u_output_port``) and +42.5 ps at FF (43 registers).
+     - faults 2 of 2 in 376 s: release 2.0's revision caught by the bench's
+       ``lengths`` run ("ID: read 0xe5d00401 from 0x000, expected 0xe5d00402"), and
+       release 2.0's port reset cone caught by the crossing check, where ``rst_n``
+       reaches ``u_input_port.ready_copy`` and ``s_axis_tready`` without a
+       synchronizer. ``SIGNOFF PARTIAL ester_dft_compact_eco (not signed off): 1
+       passed``
 
 Not run
 -------
 
-No full sign-off of release 2.1 was run, so ``rtl``, ``bench``, ``gatesim``,
-``clocks``, ``routing``, ``antenna``, ``drc``, ``lvs``, ``power``, ``ir``,
-``rebuilt`` and ``record`` are unchecked on it. The views under
-``views/release_2.1/`` were built (``make compact-eco-views``) but not held to a new
-build by sign-off. Release 2.1 has no branch in ``make signoff`` yet.
+The sign-off checks ``lock``, ``rtl``, ``bench``, ``gatesim``, ``slack``,
+``clocks``, ``electrical``, ``routing``, ``antenna``, ``drc``, ``lvs``, ``power``,
+``ir``, ``rebuilt`` and ``record`` were not run on release 2.1, so its ``goals``
+check stays failed for want of figures and the views are not held to a new build by
+sign-off. Release 2.1 has no branch in ``make signoff`` yet.
+
+Earlier try on an intermediate layout
+-------------------------------------
+
+The ECO was first built on the intermediate layout of release 2.0 that commit
+3967a77 gives (no pin swaps in any repair). Those figures are superseded by the ones
+above and are kept here for the two repairs that they led to.
+
+* The port reset root there was ``net2228``, the output of an inverter that timing
+  repair had put in, with wiring on M5. Driving it from the AOI22 rerouted it and took
+  its M5 and V4 wire away, so the patch now drives the inverter's input.
+* The router ran the tie net ``spare_21_low`` on M1 into one OAI22 pin twice and
+  closed two loops through the pin's shape, which it did not count as violations::
+
+     Loop spare_21_low M1 (120.771, 77.949)
+     Loop spare_21_low M1 (120.987, 77.949)
+
+  M2 became the lowest routing layer, and the routing and final stages fail on any
+  wiring fault.
+
+On that layout the own extraction gave -14.0 ps ``func`` setup (release 2.0 -19.8
+ps TNS there) and +11.2 ps hold, and the timing ECO found work. Sign-off's slack
+check gave +10.5 ps and +3.4 ps, and the clock tree check failed on port registers
+at up to +71.2 ps at SS.

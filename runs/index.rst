@@ -198,20 +198,20 @@ run is in this folder.
      - n/a
      - 0
      - 12,587 (sign-off)
-   * - Release 2.1 (11), metal-only layout on release 2.0
-     - GDS, 19 nets rerouted on M1 to M4, own extraction
-     - -14.0
-     - -14.0
-     - +11.2
+   * - Release 2.1 (11), metal-only layout on release 2.0 of 59e4c01
+     - GDS, 19 nets rerouted on M2 to M4, own extraction
+     - +9.7
+     - 0
+     - +2.3
      - n/a
      - 0
      - as release 2.0, no cell changed
    * - Release 2.1 (11), sign-off in parts
-     - lock, frozen, goals, crossings, equiv, slack, electrical and faults pass;
-       the rest not run
-     - +10.5 (sign-off)
-     - 0
-     - +3.4 (sign-off)
+     - frozen, crossings, equiv and faults pass, goals fail without the bench's and
+       placement's figures, the rest not run
+     - not run
+     - not run
+     - not run
      - n/a
      - n/a
      - as release 2.0, no cell changed
