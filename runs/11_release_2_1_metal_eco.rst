@@ -146,8 +146,11 @@ Timing
 ------
 
 ``make compact-eco-timing-check`` extracts the layout's DEF as sign-off does and
-times it with the flow's reading of the SDC. The same extraction and reports were
-run by hand on release 2.0's final DEF. The two releases give the same figures.
+times it with the flow's reading of the SDC. The extraction runs on OpenROAD, whose
+SPEF equalled sign-off's but for the date in the earlier try. The router's own
+extraction of release 2.1 gives another SPEF (88,194 net entries against 88,192),
+so it is not used. The same extraction and reports were run by hand on release
+2.0's final DEF. The two releases give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +260,7 @@ above and are kept here for the two repairs that they led to.
   M2 became the lowest routing layer, and the routing and final stages fail on any
   wiring fault.
 
-On that layout the own extraction gave -14.0 ps ``func`` setup (release 2.0 -19.8
-ps TNS there) and +11.2 ps hold, and the timing ECO found work. Sign-off's slack
+On that layout the own extraction gave release 2.1 -14.0 ps ``func`` setup and
++11.2 ps hold (release 2.0 -14.0 ps, TNS -19.8 ps), and the timing ECO found work. Sign-off's slack
 check gave +10.5 ps and +3.4 ps, and the clock tree check failed on port registers
 at up to +71.2 ps at SS.
