@@ -177,9 +177,9 @@ so it is not used. The same extraction and reports were run by hand on release
 The worst setup path runs from ``u_lane_pair_1.butterfly_first_pass`` to
 ``u_lane_pair_1.lanes[0].u_radix.pre_add_held[1][16]``, and the worst hold path from
 ``scan_in[0]`` to the scan input of ``u_sets.kernel_table[6][53]``. Neither touches
-an ECO net. Sign-off's slack check gives release 2.0 +9.9 ps setup and +6.4 ps hold
-(commit 59e4c01), because it counts port paths from the mean clock arrival. It
-was not run on release 2.1.
+an ECO net. Sign-off's slack check, which times each mode and corner in a session
+of its own and counts port paths from the mean clock arrival, gives release 2.0
++9.9 ps setup and +6.4 ps hold (commit 59e4c01). It was not run on release 2.1.
 
 The timing ECO finds nothing to repair (``eco: worst setup slack 9.7 ps, worst hold
 slack 2.3 ps``). It reads ``func`` mode alone, so the report of each mode now also
