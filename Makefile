@@ -604,6 +604,123 @@ $(RELEASE_2_1_NETLIST): $(RELEASE_2_1_SYNTH)/inputs.stamp
 release-2.1-bench: release-2.1-src
 	$(PYTHON) $(RELEASE_2_1_SRC)/tb/run.py --simulator tools
 
+# Metal-only layout of release 2.1
+# Release 2.0's routed database takes two changes on its spare gates alone:
+# the core port reset rebuilt as a multiplexer on scan_mode, and the ID
+# register's revision raised to 2. The patch joins spare gates to nets that
+# it finds by query. A scratch design from the patched DEF then routes the
+# changed nets with every other net held as special wiring, and their routing
+# is spliced into the patched DEF. Each stage saves its files in
+# build/compact/eco, and the release database (make compact-final) is read
+# and never written.
+METAL_WORK := $(COMPACT_WORK)/eco
+METAL_VARIANT := metal_eco
+METAL_RESULTS := $(COMPACT_FLOW)/results/asap7/$(TOP)/$(METAL_VARIANT)
+METAL_SESSION = RELEASE_DB=$(COMPACT_RESULTS)/6_final.odb ECO_DIR=$(METAL_WORK) ECO_RESULTS=$(METAL_RESULTS)
+METAL_FLOW_RUN = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/compact.mk) WORK_HOME=$(abspath $(COMPACT_FLOW)) \
+	SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) FLOW_VARIANT=$(METAL_VARIANT)
+
+.PHONY: compact-eco-patch compact-eco-route compact-eco-layout compact-eco-check compact-eco-equiv \
+	compact-eco-parasitics compact-eco-timing-check
+compact-eco-patch: $(METAL_WORK)/patched.def
+compact-eco-route: $(METAL_WORK)/spliced.def
+compact-eco-layout: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt &: $(COMPACT_RESULTS)/6_final.odb eco/spare_patch.tcl
+	mkdir -p $(METAL_WORK)
+	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_patch.tcl 2>&1 | tee $(METAL_WORK)/patch.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^spare_patch: wrote' $(METAL_WORK)/patch.log
+
+$(METAL_WORK)/spliced.def: $(METAL_WORK)/patched.def $(METAL_WORK)/eco_nets.txt eco/spare_route.tcl eco/spare_splice.py tools/wiring_check.tcl
+	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_route.tcl 2>&1 | tee $(METAL_WORK)/route.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) eco/spare_splice.py --patched $(METAL_WORK)/patched.def --routed $(METAL_WORK)/routed.def \
+		--nets $(METAL_WORK)/eco_nets.txt --output $@
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_WORK)/spliced.def eco/spare_final.tcl tools/wiring_check.tcl
+	mkdir -p $(METAL_RESULTS)
+	$(METAL_SESSION) $(RUN_ROUTER) eco/spare_final.tcl 2>&1 | tee $(METAL_WORK)/final.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(COMPACT_RESULTS)/scan_chains.txt $(COMPACT_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/
+
+# The stock flow writes the variant's final files, one step at a time
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
+	$(METAL_FLOW_RUN) do-6_report
+	$(METAL_FLOW_RUN) do-gds
+	test -s $@ && test -s $(METAL_RESULTS)/6_final.def && test -s $(METAL_RESULTS)/6_final.v
+
+$(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_final.gds ;
+
+# Cells, wires and layers of release 2.1 against release 2.0. The change
+# keeps to M1 to M4 and their vias, so V4 and everything above must not move.
+METAL_FROZEN_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+compact-eco-check: $(METAL_RESULTS)/6_final.def $(METAL_WORK)/eco_nets.txt scripts/metal_only.py
+	$(PYTHON) scripts/metal_only.py --start $(COMPACT_RESULTS)/6_final.def --final $(METAL_RESULTS)/6_final.def \
+		--nets $(METAL_WORK)/eco_nets.txt --frozen-layers "$(METAL_FROZEN_LAYERS)" 2>&1 | tee $(METAL_WORK)/metal_only.log; test $${PIPESTATUS[0]} -eq 0
+
+# Release 2.1's routed netlist proved equal to its own synthesis, and that
+# to the patched RTL, by the project's equivalence chain. Release 2.0's
+# routed-netlist proof compares with the release 1.1 synthesis and fails on
+# the new revision, so release 2.1 has this check in its place.
+# METAL_EQUIV_NETLIST names another netlist to prove.
+METAL_EQUIV_NETLIST ?= $(METAL_RESULTS)/6_final.v
+compact-eco-equiv: $(METAL_EQUIV_NETLIST) $(RELEASE_2_1_NETLIST)
+	rm -rf $(METAL_WORK)/equiv && mkdir -p $(METAL_WORK)/equiv
+	$(PROVE_EQUAL) $(METAL_EQUIV_NETLIST) $(RELEASE_2_1_NETLIST) $(RELEASE_2_1_SYNTH)/hints $(RELEASE_2_1_SYNTH)/rtl.f \
+		$(METAL_WORK)/equiv $(THREADS)
+
+# Parasitics of the new layout, extracted from its DEF as sign-off extracts
+# them, and the timing ECO check on them, which must find nothing to repair
+METAL_PARASITICS := $(METAL_WORK)/parasitics
+METAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+compact-eco-parasitics: $(METAL_PARASITICS)/SS.spef
+
+$(METAL_PARASITICS)/SS.spef: $(METAL_RESULTS)/6_final.def eco/spare_parasitics.tcl
+	mkdir -p $(METAL_PARASITICS)
+	LEF_FILES="$(METAL_LEFS)" ROUTED_DEF=$(METAL_RESULTS)/6_final.def SPEF_FILE=$(METAL_PARASITICS)/extracted.spef \
+		openroad -no_splash -no_init -threads $(THREADS) -exit eco/spare_parasitics.tcl > $(METAL_PARASITICS)/extract.log 2>&1 \
+		|| { tail -20 $(METAL_PARASITICS)/extract.log; exit 1; }
+	cp $(METAL_PARASITICS)/extracted.spef $(METAL_PARASITICS)/FF.spef
+	mv $(METAL_PARASITICS)/extracted.spef $@
+
+# The report gives each mode's worst slack at each corner, the paths through
+# the spare gates in use and the registers that rst_n reaches. The timing ECO
+# judges func mode alone, so each mode's report also fails below its margin.
+compact-eco-timing-check: $(METAL_PARASITICS)/SS.spef eco/spare_timing.tcl
+	mkdir -p $(METAL_WORK)/timing
+	ROUTED_DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_PARASITICS) ECO_DIR=$(METAL_WORK)/timing \
+	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(METAL_WORK)/timing/eco.log
+	for mode in func shift; do \
+		ROUTED_DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_PARASITICS) SDC_FILE=$(abspath $(SDC)) SDC_MODE=$$mode \
+		$(RUN_ROUTER) eco/spare_timing.tcl 2>&1 | tee $(METAL_WORK)/timing/report_$$mode.log; \
+		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	@grep -q '^eco: nothing to repair' $(METAL_WORK)/timing/eco.log || { echo "compact-eco-timing-check: FAIL, the timing ECO found work or did not run (see $(METAL_WORK)/timing/eco.log)"; exit 1; }
+
+# Hand-off views of release 2.1, with the activity of release 2.1's
+# testbench on its routed netlist and release 2.0's bump feed.
+# compact-eco-update-views copies the text views to views/release_2.1/.
+METAL_VIEWS := $(METAL_WORK)/views
+METAL_ACTIVITY := $(METAL_WORK)/activity/workload.saif
+METAL_IR_SOURCES := signoff/$(COMPACT).ir_sources.toml
+
+.PHONY: compact-eco-activity compact-eco-views compact-eco-update-views
+compact-eco-activity: $(METAL_ACTIVITY)
+
+$(METAL_ACTIVITY): $(METAL_RESULTS)/6_final.gds $(RELEASE_2_1_SRC)/patched $(SIMULATE)
+	rm -f $@ && mkdir -p $(@D)
+	$(PYTHON) $(RELEASE_2_1_SRC)/flow/ir_activity.py --netlist $(METAL_RESULTS)/6_final.v --work $(@D) --output $@ \
+		--threads $(THREADS)
+
+compact-eco-views: IR_SOURCES := $(METAL_IR_SOURCES)
+compact-eco-views: LIMITS := signoff/$(COMPACT).limits.toml
+compact-eco-views: $(METAL_RESULTS)/6_final.gds $(METAL_ACTIVITY) $(METAL_IR_SOURCES) flow/write_views.tcl \
+	flow/check_view_sdc.tcl flow/pin_file.py flow/scan_view.py flow/ir_view.py
+	$(call build_views,$(METAL_RESULTS),$(METAL_VIEWS),$(METAL_ACTIVITY))
+
+compact-eco-update-views:
+	@for view in $(TEXT_VIEWS); do test -s $(METAL_VIEWS)/$$view || { echo "compact-eco-update-views: $(METAL_VIEWS)/$$view is missing, run make compact-eco-views"; exit 1; }; done
+	mkdir -p views/release_2.1 && cp $(addprefix $(METAL_VIEWS)/,$(TEXT_VIEWS)) views/release_2.1/
+
 # Continuous integration
 # CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
 # once, and the derivative's layout through placement. Releases 1.0 and 1.1

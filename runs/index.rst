@@ -255,3 +255,20 @@ run is in this folder.
      - n/a
      - 0
      - 12,375 (sign-off)
+   * - Release 2.1 (11), metal-only layout on release 2.0 of 59e4c01
+     - GDS, 19 nets rerouted on M2 to M4, own extraction
+     - +9.7
+     - 0
+     - +2.3
+     - n/a
+     - 0
+     - as release 2.0, no cell changed
+   * - Release 2.1 (11), sign-off in parts
+     - frozen, crossings, equiv and faults pass, goals fail without the bench's and
+       placement's figures, the rest not run
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - as release 2.0, no cell changed
