@@ -71,8 +71,8 @@ changes nothing.
 =======  ==============  ======  ================================================
 Offset   Name            Access  Contents
 =======  ==============  ======  ================================================
-0x000    ``ID``          RO      0xE5D0_0401: block code, LANES in bits 15:8,
-                                 revision 1 in bits 7:0
+0x000    ``ID``          RO      block code 0xE5D0 in bits 31:16, LANES in bits
+                                 15:8, revision in bits 7:0 (see ``ID`` below)
 0x004    ``STATUS``      RO      see below
 0x008    ``ERROR``       RW1C    sticky error bits, see below
 0x00C    ``DESCRIPTOR``  WO      pushes one descriptor, see below; reads 0
@@ -90,6 +90,18 @@ Offset   Name            Access  Contents
                                  bank at TW_ADDR and increments bits 7:0 of
                                  TW_ADDR; reads 0
 =======  ==============  ======  ================================================
+
+``ID`` reads as follows at four lanes. The revision moves with every change of the
+masks, so that software and production test can tell the layouts apart.
+
+=======  ==============================================  ============  ========
+Release  Layout                                          ``ID``        Revision
+=======  ==============================================  ============  ========
+1.0      the block                                       0xE5D0_0401   1
+1.1      functional ECO on release 1.0                   0xE5D0_0401   1
+2.0      the compact derivative                          0xE5D0_0401   1
+2.1      metal-only ECO on release 2.0                   0xE5D0_0402   2
+=======  ==============================================  ============  ========
 
 ``STATUS``:
 

@@ -1240,3 +1240,40 @@ activity runs of release 2.0 go alongside them (the design review, row C3).
 CI runs the function checks once for the release 1.1 RTL and testbench, which release
 2.0 shares. It runs the flow of release 2.0 through placement, equivalence, the early
 sign-off and the floorplan check (the design review, row C4).
+
+Metal-only ECO (release 2.1)
+----------------------------
+
+Release 2.1 is a metal-only change on the routed database of release 2.0. Every cell
+keeps its master and its place, fill included, and only wires and vias change.
+Release 2.0 stays as released: make rebuilds its database exactly, and the ECO starts
+from it. The block's ports, pins, clocks, modes and timing budgets are those of
+release 2.0.
+
+The change consists of two parts, each built from spare gates of one group:
+
+- The core port reset. Release 2.0's netlist builds the port reset with a term that
+  lets ``rst_n`` reach 270 port registers in ``func`` mode, which its sign-off lists
+  as a crossing exception (the design review, row C11). Release 2.1 drives the
+  existing port reset net from an explicit multiplexer, ``scan_mode ? ~rst_n :
+  stage_2 | stage_3``, in which ``scan_mode`` at 0 blocks ``rst_n`` at a gate input.
+  The RTL already has this form, so this part has no RTL patch, and release 2.1's
+  sign-off has no ``func`` crossing exception for ``rst_n``.
+- The ID revision. Bits 7:0 of ``ID`` move from 1 to 2, so that release 2.1 reads
+  0xE5D0_0402 at four lanes (see the interface description, section Registers). The
+  RTL and testbench patches of this constant are kept in ``eco/`` beside those of
+  release 1.1 and applied to a copy. In the netlist the change touches the
+  next-state cones of ``response_data[1:0]`` at the ID address, and keeps the
+  response's existing qualifiers.
+
+No cell is added, removed, moved or resized, so timing must close with the spare
+gates where they stand and with the existing buffer trees. Only the ECO's own nets
+are routed. Every other net keeps its wiring, the clock nets above all, because no
+cell may mend a moved trunk. M8 and M9 do not change, the change aims at M1 to M4
+and their vias, and every changed layer is listed in the run record of release 2.1.
+
+Release 2.1 is signed off with its own configuration, which holds release 2.0's
+routed DEF as its frozen start, with goals of zero added, removed, moved and resized
+cells and of no rerouted net beyond the ECO's own. Its own logic check proves its
+routed netlist equal to its own synthesis, in place of release 2.0's routed-netlist
+proof, which must fail on the new ID.
