@@ -377,3 +377,57 @@ added C6 to C10, and the first sign-off of its layout added C11. The fixes are i
        the routed one.
      - sign-off ``crossings``, ``equiv`` and ``rtl`` on release 2.0, ``make
        compact-final-equiv`` (run record of release 2.0)
+
+Metal-only ECO
+--------------
+
+A review of the plan of release 2.1 worked each change at gate level with the spare
+groups' mix. Both changes fit one group each. It added M1 to M3. The fixes are in
+the specification, section Metal-only ECO (release 2.1), and in the run record of
+release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Release 2.1's configuration does not inherit release 2.0's time-out factor.
+       At the command's own time-outs the ``rtl`` check's longest SAT pass can be
+       cut off, and the check then fails through its fallback reading with 287
+       registers, so no release run could pass.
+     - serious
+     - Release 2.1's configuration sets its own ``patience = 10`` with release
+       2.0's reason, from that pass's times under load (up to 468 s).
+     - sign-off ``rtl`` on release 2.1 in a clean ``make signoff`` and its release
+       run, not yet run
+   * - M2
+     - Routed as release 1.1 was (incremental global route, then detailed route),
+       the ECO would reroute neighbouring nets and the clock trunks too, with thin
+       hold and port-register margins that no new or resized cell may mend, and
+       rerouted neighbours would change M5 to M7.
+     - moderate
+     - Only the ECO's own 19 nets are routed, in a scratch design that holds every
+       other net as fixed wiring, and their wiring is spliced back. The [frozen]
+       table holds the base layers, the clock tree and V4 to M9, and a goal bounds
+       the rerouted nets.
+     - ``make compact-eco-check`` and sign-off ``frozen`` (19 of 19) on release
+       2.1; the ECO goals in a run with every figure, the clock-tree own check and
+       the timing ECO's report on sign-off's parasitics not yet run
+   * - M3
+     - Release 2.0's routed-netlist proof compares with the release 1.1 synthesis,
+       and must fail on release 2.1, whose ``response_data[1:0]`` differs at an ID
+       read.
+     - moderate
+     - Release 2.1 has its own logic check, ``make compact-eco-equiv``: the patched
+       RTL equal to release 2.1's synthesis, and the routed netlist equal to that
+       synthesis register by register. The review had proposed a comparison with
+       release 2.0's netlist outside the ID cone; the proof against the fresh
+       synthesis finished in 67 s.
+     - ``make compact-eco-equiv`` passes, and fails on release 2.0's routed netlist
+       at ``u_registers.response_data[0]`` and ``[1]``; not yet an own check of a
+       release 2.1 branch of ``make signoff``

@@ -10,18 +10,18 @@ include = ["signoff/ester_dft_compact.limits.toml", "signoff/ester_dft_compact.i
 name = "ester_dft_compact_eco"
 design = "eco/release_2_1_design.json"
 
-# Time-outs at five times the command's own, as for release 2.0, whose
+# Time-outs at ten times the command's own, as for release 2.0, whose
 # netlist this layout keeps but for the nine spare gates' connections. The
 # rtl check's longest SAT pass, at a conflict limit of 3,000 over the radix
 # engines' terms and products and the drain controller's modular address
-# adders, took 118 s alone on release 2.0's layout of commit 59e4c01, and
-# up to 412 s under a heavy load on the release 1.1 synthesized netlist; five
-# times the 180 s cut-off is 900 s, over twice that. A cut-off pass makes the
-# check fail through its second reading of the RTL (the run record of release
-# 2.0, section The rtl check's time-out), and a configuration does not
-# inherit the factor. The rtl check has not been run on release 2.1. The
-# factor only lengthens time-outs: nothing that is judged changes.
-patience = 5
+# adders, took 118 s alone on release 2.0's layout and up to 468 s under the
+# load of a clean make signoff; ten times the 180 s cut-off is 1,800 s, almost
+# four times that. A cut-off pass makes the check fail through its second
+# reading of the RTL (the run record of release 2.0, section Time of the rtl
+# check), and a configuration does not inherit the factor. The rtl check has
+# not been run on release 2.1. The factor only lengthens time-outs: nothing
+# that is judged changes.
+patience = 10
 
 [vars]
 layout = "build/compact/flow/results/asap7/ester_dft/metal_eco/6_final"
