@@ -6,7 +6,9 @@ in the outline of the specification's section Compact derivative (release 2.0), 
 of 256.230 x 176.040 um against 292.950 x 199.800 um. Every layout below ran with
 eight threads. The layout flow takes about nine minutes from the netlist to GDS on
 this design, so each change was judged on a full layout, with global route and
-placement read first.
+placement read first. The layout released now is the one of section Time of the rtl
+check, whose repairs keep the logic after placement; the sections before it record
+the earlier layout of commit cda1c4b.
 
 First placement and global route
 --------------------------------
