@@ -95,9 +95,22 @@ The supply pins are again the M9 straps. M8 and M9 now run at a 5.2 um pitch, wi
 straps 1.6 um wide and 1.0 um apart at an offset of 2.5 um, so there is one VDD and
 one VSS strap in every 5.2 um of the block's width. The abstract has 48 of each, from
 y 2.151 to 173.889 um, with the VDD straps centred at x = 7.26 um plus multiples of
-5.2 um and the VSS straps at 4.66 um plus multiples of 5.2 um. The section Four
-instances was worked out for the 10 um pitch of release 1.1, and its rule on
-orientations has not been worked through again for this pitch.
+5.2 um and the VSS straps at 4.66 um plus multiples of 5.2 um.
+
+Each VSS strap stands midway between two VDD straps, 2.6 um from each, so the
+rule of the section Four instances changes at this pitch. Every orientation keeps
+one VDD and one VSS strap 2.6 um apart in every 5.2 um. R0 and MX keep the offsets
+above. MY and R180 mirror them about the block's vertical centre, and since the die
+width of 256.230 um is not a multiple of 5.2 um, they put the VDD straps on 4.57 um
+and the VSS straps on 1.97 um plus multiples of 5.2 um from the instance's west edge
+(the first VSS strap at 7.17 um). One chip grid at 5.2 um, or a multiple of it, therefore meets instances in all
+four orientations. Choose each instance's x origin so that its VDD straps fall on
+your grid's VDD straps. For MY and R180 that origin lies 2.69 um further east, modulo
+5.2 um, than for R0 or MX on the same grid. MX and R180 also move the APB pins to
+the south edge and the clock, reset and scan pins to the north, and R180 swaps the
+west and east stream pins.
+The offsets come from the abstract of release 2.0, and no top level with mirrored
+instances was built to check them.
 
 The block's drop is analysed with each rail fed at 15 bumps, five columns by three
 rows at a 50 um pitch, as ``signoff/ester_dft_compact.ir_sources.toml`` places them.
