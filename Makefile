@@ -399,23 +399,25 @@ bench:
 OWN_CHECKS = "$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG)"
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-# Sign-off judges release 1.0, the ECO (release 1.1) and release 2.0, each
-# with its own configuration, on three branches that make runs side by side
-# once their layouts are built: each branch builds its views, runs the sign-off command, its timing
-# ECO check and its own checks, and leaves its status behind. The views are
-# built first, so that sign-off holds the committed ones to them. Both
-# branches run to the end even where one fails, so that one run shows every
-# miss. Sign-off's own IR results join the hand-off views beside those of
-# make views. A branch counts as signed off only where the sign-off command
-# ends SIGNOFF PASS; SIGNOFF OPEN, with items pending, does not count. make
-# signoff fails unless all three are signed off and their own checks pass.
+# Sign-off judges release 1.0, the ECO (release 1.1), release 2.0 and its
+# metal-only ECO (release 2.1), each with its own configuration, on four
+# branches that make runs side by side once their layouts are built: each
+# branch builds its views, runs the sign-off command, its timing ECO check and
+# its own checks, and leaves its status behind. The views are built first, so
+# that sign-off holds the committed ones to them. Every branch runs to the
+# end even where another fails, so that one run shows every miss. Sign-off's
+# own IR results join the hand-off views beside those of make views. A branch
+# counts as signed off only where the sign-off command ends SIGNOFF PASS;
+# SIGNOFF OPEN, with items pending, does not count. make signoff fails unless
+# all four are signed off and their own checks pass. Release 2.1 starts from
+# release 2.0's routed database, so its branch waits for that layout.
 # SIGNOFF_JOBS sets each sign-off run's jobs; one run peaks at
 # about 21 GB.
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_LOGS := build/signoff_logs
 ECO_SIGNOFF := signoff/$(TOP)_eco.toml
 
-.PHONY: signoff-release signoff-eco signoff-compact
+.PHONY: signoff-release signoff-eco signoff-compact signoff-metal signoff-compact-layout
 # Release 2.0 runs the release branch on the derivative's layout, which make
 # builds alongside that of release 1.0. Every sign-off run waits for one of
 # two slots, so that no more than two run at once.
@@ -423,16 +425,21 @@ BRANCH ?= release
 LABEL ?= release 1.0
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/slot_*
-	-@$(MAKE) --no-print-directory -j3 signoff-release signoff-eco signoff-compact
-	@failed=0; for branch in release:1.0 eco:1.1 compact:2.0; do \
+	-@$(MAKE) --no-print-directory -j4 signoff-release signoff-eco signoff-compact signoff-metal
+	@failed=0; for branch in release:1.0 eco:1.1 compact:2.0 metal:2.1; do \
 		result="1 -"; test -s $(SIGNOFF_LOGS)/$${branch%:*}.status && result=$$(cat $(SIGNOFF_LOGS)/$${branch%:*}.status); \
 		verdict="not signed off"; [ "$${result% *}" = 0 ] && verdict="SIGNOFF PASS"; \
 		echo "signoff: release $${branch#*:} $$verdict, $${result#* } own check groups failed"; \
 		test "$$result" = "0 0" || failed=1; \
 	done; test $$failed -eq 0
 
-signoff-compact: eco-synth
+signoff-compact: eco-synth signoff-compact-layout
 	-@$(MAKE) --no-print-directory compact-signoff-release BRANCH=compact LABEL="release 2.0"
+
+# Release 2.0's routed database, which both its branch and release 2.1's wait
+# for. A failure leaves no status, so both branches count as failed.
+signoff-compact-layout: eco-synth
+	-@$(MAKE) --no-print-directory compact-final
 
 # Run a command in a free sign-off slot, waiting for one (each sign-off run
 # peaks at about 21 GB, and two fit the machine)
@@ -461,6 +468,34 @@ signoff-eco: eco-synth eco-layout eco-views
 		echo "== ECO: $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
 	done; \
 	echo "$$status $$failed" > $(SIGNOFF_LOGS)/eco.status
+
+# Release 2.1: the metal-only ECO on release 2.0's routed database, judged
+# by its own configuration, with its own checks in place of release 2.0's
+METAL_SIGNOFF = signoff/$(COMPACT)_eco.toml
+METAL_SIGNOFF_OUT = build/signoff/$(COMPACT)_eco
+signoff-metal: signoff-compact-layout release-2.1-synth
+	@status=0; echo "signoff: release 2.1, log in $(SIGNOFF_LOGS)/metal.log"; \
+	$(MAKE) --no-print-directory compact-eco-views > $(SIGNOFF_LOGS)/metal_layout.log 2>&1 \
+		|| { status=1; tail -30 $(SIGNOFF_LOGS)/metal_layout.log; }; \
+	{ $(call in_signoff_slot,signoff run $(METAL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)); } > $(SIGNOFF_LOGS)/metal.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/metal.log; grep -q '^SIGNOFF PASS ' $(SIGNOFF_LOGS)/metal.log || status=1; \
+	mkdir -p $(METAL_VIEWS)/signoff_ir && cp $(METAL_SIGNOFF_OUT)/ir/*.csv $(METAL_SIGNOFF_OUT)/ir/*.log $(METAL_VIEWS)/signoff_ir/ || status=1; \
+	failed=0; for check in $(METAL_OWN_CHECKS); do \
+		echo "== release 2.1: $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
+	done; \
+	echo "$$status $$failed" > $(SIGNOFF_LOGS)/metal.status
+
+# Release 2.1's own checks: the change keeps to its nets and layers, the
+# routed netlist equals release 2.1's synthesis and that the patched RTL,
+# the timing ECO finds nothing to repair on sign-off's parasitics, and the
+# release's own checks run on its database, chains, views and parasitics.
+METAL_OWN_CHECKS = "$(MAKE) --no-print-directory compact-eco-check" "$(MAKE) --no-print-directory compact-eco-equiv" \
+	"$(MAKE) --no-print-directory compact-eco-signoff-timing" \
+	"$(MAKE) --no-print-directory own-checks $(foreach file,$(METAL_CHECK_FILES),$(file)) \
+		FLOW_NETLIST=$(RELEASE_2_1_NETLIST) FLOW_CONFIG=flow/compact.mk VIEWS=$(METAL_VIEWS) \
+		CHECKS_DIR=$(METAL_WORK)/checks SIGNOFF_PARASITICS=$(METAL_SIGNOFF_OUT)/parasitics"
+METAL_CHECK_FILES = FINAL_NETLIST=$(METAL_RESULTS)/6_final.v FINAL_DEF=$(METAL_RESULTS)/6_final.def \
+	FINAL_DB=$(METAL_RESULTS)/6_final.odb FINAL_SPEF=$(METAL_RESULTS)/6_final.spef SCAN_CHAINS=$(METAL_RESULTS)/scan_chains.txt
 
 # The ECO database must leave the timing ECO nothing to repair, judged with
 # the ECO's own sign-off parasitics.
@@ -696,6 +731,14 @@ compact-eco-timing-check: $(METAL_PARASITICS)/SS.spef eco/spare_timing.tcl
 	done
 	@grep -q '^eco: nothing to repair' $(METAL_WORK)/timing/eco.log || { echo "compact-eco-timing-check: FAIL, the timing ECO found work or did not run (see $(METAL_WORK)/timing/eco.log)"; exit 1; }
 
+# The timing ECO's check on sign-off's own parasitics of release 2.1
+.PHONY: compact-eco-signoff-timing
+compact-eco-signoff-timing:
+	mkdir -p $(METAL_WORK)/signoff_timing
+	ROUTED_DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_SIGNOFF_OUT)/parasitics ECO_DIR=$(METAL_WORK)/signoff_timing \
+	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(METAL_WORK)/signoff_timing/eco.log
+	@grep -q '^eco: nothing to repair' $(METAL_WORK)/signoff_timing/eco.log || { echo "compact-eco-signoff-timing: FAIL, the timing ECO found work or did not run (see $(METAL_WORK)/signoff_timing/eco.log)"; exit 1; }
+
 # Hand-off views of release 2.1, with the activity of release 2.1's
 # testbench on its routed netlist and release 2.0's bump feed.
 # compact-eco-update-views copies the text views to views/release_2.1/.
@@ -721,11 +764,38 @@ compact-eco-update-views:
 	@for view in $(TEXT_VIEWS); do test -s $(METAL_VIEWS)/$$view || { echo "compact-eco-update-views: $(METAL_VIEWS)/$$view is missing, run make compact-eco-views"; exit 1; }; done
 	mkdir -p views/release_2.1 && cp $(addprefix $(METAL_VIEWS)/,$(TEXT_VIEWS)) views/release_2.1/
 
+# Layout pictures of release 2.1: the whole die and each spare group in use,
+# with the spare gates that the ECO wires in and their nets highlighted
+METAL_PICTURE_SESSION = PICTURE_DEF=$(abspath $(METAL_RESULTS))/6_final.def QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_init -no_splash -exit flow/picture.tcl
+.PHONY: compact-eco-picture compact-eco-update-picture
+compact-eco-picture: $(METAL_RESULTS)/6_final.gds $(METAL_WORK)/eco_nets.txt flow/picture.tcl
+	mkdir -p $(METAL_WORK)/picture
+	awk '!/^#/ && split($$1, pin, "/") == 2 && pin[1] ~ /^spare_/ {print "inst", pin[1]}' $(METAL_WORK)/mapping.txt | sort -u \
+		> $(METAL_WORK)/picture/gates.txt
+	test -s $(METAL_WORK)/picture/gates.txt
+	{ cat $(METAL_WORK)/picture/gates.txt; awk '{print "net", $$1}' $(METAL_WORK)/eco_nets.txt; } > $(METAL_WORK)/picture/all.txt
+	PICTURE_HIGHLIGHT_FILE=$(abspath $(METAL_WORK))/picture/all.txt PICTURE_PNG=$(abspath $(METAL_WORK))/picture/ester_dft.png \
+		$(METAL_PICTURE_SESSION)
+	for group in $$(awk '{split($$2, name, "_"); print name[2]}' $(METAL_WORK)/picture/gates.txt | sort -u); do \
+		grep "^inst spare_$${group}_" $(METAL_WORK)/picture/gates.txt > $(METAL_WORK)/picture/group_$$group.txt; \
+		awk '{print "net", $$1}' $(METAL_WORK)/eco_nets.txt >> $(METAL_WORK)/picture/group_$$group.txt; \
+		PICTURE_HIGHLIGHT_FILE=$(abspath $(METAL_WORK))/picture/group_$$group.txt PICTURE_ZOOM=6 \
+			PICTURE_PNG=$(abspath $(METAL_WORK))/picture/spare_group_$$group.png $(METAL_PICTURE_SESSION) || exit 1; \
+	done
+
+compact-eco-update-picture: compact-eco-picture
+	cp $(METAL_WORK)/picture/ester_dft.png doc/ester_dft_release_2_1.png
+	for picture in $(METAL_WORK)/picture/spare_group_*.png; do \
+		cp $$picture doc/ester_dft_release_2_1_$$(basename $$picture); \
+	done
+
 # Continuous integration
 # CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
-# once, and the derivative's layout through placement. Releases 1.0 and 1.1
-# are laid out and judged by make signoff alone.
-CI_STEPS := ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan
+# once, release 2.1's RTL and testbench, and the derivative's layout through
+# placement. Releases 1.0 and 1.1 and release 2.1's layout are built and
+# judged by make signoff alone.
+CI_STEPS := ci-function ci-bench ci-function-2.1 ci-bench-2.1 ci-place ci-equiv ci-early ci-floorplan
 CI_PLACED_DEF := $(COMPACT_FLOW)/placed/$(TOP).def
 
 # Steps after the placement need its exported design, so they count as
@@ -754,6 +824,14 @@ ci-function: eco-src
 ci-bench: eco-src
 	$(PYTHON) $(ECO_SRC)/tb/run.py --simulator tools
 
+# The same checks on release 2.1's patches, which raise the ID revision on
+# top of release 1.1's: the sign-off command's function checks under release
+# 2.1's configuration, and its testbench in the team's simulator
+ci-function-2.1: release-2.1-src
+	signoff run signoff/$(COMPACT)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function_2_1
+
+ci-bench-2.1: release-2.1-bench
+
 ci-place: compact-place
 	@cat $(ECO_SYNTH_DIR)/stats.json
 
@@ -767,4 +845,4 @@ placed-floorplan: $(PLACED_DEF)
 	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG)
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/ci build/eco build/compact
+	rm -rf build/synth build/flow build/equiv build/ci build/eco build/compact build/release_2_1

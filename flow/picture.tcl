@@ -42,17 +42,63 @@ set groups {
   6 u_sets* 6 u_registers* 6 u_apb_slave*
   7 u_data_bank_*
 }
-foreach {colour pattern} $groups {
-  select -type Inst -name $pattern -highlight $colour
+# PICTURE_HIGHLIGHT_FILE, when given, names a file of instances and nets
+# (lines "inst NAME" or "net NAME") to show alone in one colour, over the
+# signal wires of those nets, in place of the units' colours
+if {[info exists ::env(PICTURE_HIGHLIGHT_FILE)]} {
+  set highlight [open $::env(PICTURE_HIGHLIGHT_FILE)]
+  set shown 0
+  while {[gets $highlight line] >= 0} {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line kind name
+    set type [dict get {inst Inst net Net} $kind]
+    if {$type eq "Inst"} {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        puts "picture: no instance $name"
+        exit 1
+      }
+      lappend zoom_boxes [$inst getBBox]
+    }
+    if {$type eq "Net" && [[ord::get_db_block] findNet $name] eq "NULL"} {
+      puts "picture: no net $name"
+      exit 1
+    }
+    select -type $type -name $name -highlight 1
+    incr shown
+  }
+  close $highlight
+  puts "picture: $shown instances and nets highlighted"
+} else {
+  foreach {colour pattern} $groups {
+    select -type Inst -name $pattern -highlight $colour
+  }
 }
 
-# Save the die, or the part of it that PICTURE_AREA names (um)
+# Save the die, or the part of it that PICTURE_AREA names (um), or the
+# highlighted instances with PICTURE_ZOOM um round them
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 if {[info exists ::env(PICTURE_AREA)]} {
   set area $::env(PICTURE_AREA)
+}
+if {[info exists ::env(PICTURE_ZOOM)] && [info exists zoom_boxes] && [llength $zoom_boxes] > 0} {
+  set margin $::env(PICTURE_ZOOM)
+  set xs {}
+  set ys {}
+  foreach box $zoom_boxes {
+    lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    lappend ys [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set area [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+    [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+  puts "picture: area $area"
 }
 file mkdir [file dirname $picture(PICTURE_PNG)]
 file delete -force $picture(PICTURE_PNG)
