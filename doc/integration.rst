@@ -6,10 +6,11 @@ port on ``pclk``. The accelerator's top level carries four instances of it. Thes
 notes tell you how to place, clock, power, reset and test each instance, and which
 views to take.
 
-The notes cover release 1.1, a block of 292.950 x 199.800 um, and release 2.0, the
-same RTL laid out afresh in 256.230 x 176.040 um. Your top level can take release 2.0
-in place of release 1.1 where area counts. The section Release 2.0 gives what differs
-for it, and the other sections describe release 1.1. Every figure of release 1.1
+The notes cover release 1.1, a block of 292.950 x 199.800 um, release 2.0, the
+same RTL laid out afresh in 256.230 x 176.040 um, and release 2.1, a metal-only
+change of release 2.0. Your top level can take release 2.0 or 2.1 in place of
+release 1.1 where area counts. The sections Release 2.0 and Release 2.1 give what
+differs for them, and the other sections describe release 1.1. Every figure of release 1.1
 comes from the release run, ``make signoff`` on a clean checkout of commit 476c415
 with the ECO's branch run again at bd7c2a6, and its views, unless it names release
 1.0. The figures of release 2.0 come from its released layout and its views.
@@ -239,7 +240,80 @@ addition, sign-off of release 2.0 lists the paths from ``rst_n`` to the 270 regi
 on the core's port reset as an exception and prints them as not verified. Synthesis
 builds that reset with a term that the synchronizer's own term covers, so ``rst_n``
 cannot change it while ``scan_mode`` is 0, and equivalence proves the netlist equal
-to the RTL.
+to the RTL. Release 2.1 removes that exception (see the section Release 2.1).
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change on the routed block of release 2.0 (see the
+specification, section Metal-only ECO (release 2.1)). Nine spare gates of release
+2.0, in spare groups 21 and 45, are wired into the logic, and no cell is added,
+removed, moved or resized. Everything that the section Release 2.0 says holds for
+release 2.1, but for the two changes below.
+
+What changes at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ``ID`` register reads 0xE5D0_0402: its revision, bits 7:0, is 2. Releases
+  1.0, 1.1 and 2.0 read revision 1 (the interface description, section Registers,
+  gives the value of each release). A host can tell release 2.1 from release 2.0 by
+  it, and from nothing else.
+- The core's port reset no longer passes ``rst_n`` in function mode through a term
+  that only the synchronizer covers. It is built as the multiplexer that the RTL
+  describes, with ``scan_mode`` at 0 blocking ``rst_n`` at a gate input, so the
+  core's port registers take their reset from the synchronizer alone while
+  ``scan_mode`` is 0. In scan shift, ``rst_n`` still reaches them directly, as in
+  every release. The behaviour at the pins is that of release 2.0, and sign-off of
+  release 2.1 carries no function-mode exception for ``rst_n``.
+
+Masks
+~~~~~
+
+Only the masks of M1, V1, M2, V2, M3, V3 and M4 change. The base layers and
+every layer from V4 up, the straps on M5 to M9 and the block's pins among them,
+stay as in release 2.0. The 19 nets that the change rewires lie inside the core,
+and the clock nets keep their wiring. A top level that carries release 2.0 takes
+release 2.1 by its new GDS alone: outline, pins, pin order, power grid, bump feed
+and keep-outs are those of release 2.0.
+
+Views
+~~~~~
+
+The text views are committed under ``views/release_2.1/``. ``make
+compact-eco-layout`` builds the routed block of release 2.1 from that of release 2.0
+in ``build/compact/``, ``make compact-eco-views`` writes its views into
+``build/compact/eco/views/``, and ``make compact-eco-update-views`` copies the text
+views to ``views/release_2.1/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - View
+     - Against release 2.0
+   * - ``ester_dft.gds``, ``ester_dft.v``
+     - changed: take them again
+   * - ``ester_dft_SS.spef``, ``ester_dft_FF.spef``
+     - changed: take them again
+   * - ``ester_dft_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - changed: take them again
+   * - ``ester_dft.lef``
+     - the same pins, straps and obstructions; the file lists the supply pins
+       first
+   * - ``ester_dft_func.sdc``, ``ester_dft_shift.sdc``
+     - unchanged
+   * - ``pins.csv``
+     - unchanged
+   * - ``scan_chains.tsv``
+     - unchanged: the chains, their order and polarities are those of release 2.0
+   * - ``ir_summary.txt``
+     - unchanged
+
+Limits of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+The limits that the section Release 2.0 lists apply to release 2.1, but for the
+``rst_n`` exception, which release 2.1 does not carry.
 
 Views
 -----
