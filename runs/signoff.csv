@@ -45,6 +45,29 @@ ester_dft_compact,synth_cells,74882
 ester_dft_compact,timed_endpoints,58330
 ester_dft_compact,transform_3240_cycles_at_4_lanes,5923
 ester_dft_compact,wire_length_um,720028
+ester_dft_compact_eco,bench_cycles_3240,5923
+ester_dft_compact_eco,bench_lanes,4
+ester_dft_compact_eco,bench_load_end_ns,81158.9
+ester_dft_compact_eco,bench_load_start_ns,54000
+ester_dft_compact_eco,bench_read_latency,4
+ester_dft_compact_eco,bench_read_latency_spread,0
+ester_dft_compact_eco,bench_symbol_cycles,5852
+ester_dft_compact_eco,bench_write_latency,3
+ester_dft_compact_eco,bench_write_latency_spread,0
+ester_dft_compact_eco,cell_area_um2,12374.8
+ester_dft_compact_eco,core_area_um2,43258
+ester_dft_compact_eco,die_area_um2,45106.7
+ester_dft_compact_eco,excepted_endpoints,316
+ester_dft_compact_eco,exceptions,8
+ester_dft_compact_eco,hold_slack_ns,0.006447
+ester_dft_compact_eco,max_delays_ns,0.9042
+ester_dft_compact_eco,period_ns,0.9042
+ester_dft_compact_eco,power_mw,170.933
+ester_dft_compact_eco,setup_slack_ns,0.009943
+ester_dft_compact_eco,synth_cells,74880
+ester_dft_compact_eco,timed_endpoints,58330
+ester_dft_compact_eco,transform_3240_cycles_at_4_lanes,5923
+ester_dft_compact_eco,wire_length_um,720154
 ester_dft_eco,bench_cycles_3240,5923
 ester_dft_eco,bench_lanes,4
 ester_dft_eco,bench_load_end_ns,81158.9
