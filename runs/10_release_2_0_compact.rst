@@ -14,15 +14,12 @@ First placement and global route
 --------------------------------
 
 The first layout took the outline alone, with the release grid and no spare cells,
-and the placement density raised to 0.60. It was judged at global route.
-
-.. code-block:: text
-
-   Design area 24796 um^2 57% utilization.
-   [INFO GRT-9038] Overflow: 74 tracks on 72 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9011] Tightest area (161.9, 131.1) (164.2, 133.4) um: 104% of what
-                   detailed routing can fill; 0.1% of the die is above 100%.
-   global route report_worst_slack: worst slack max 7.13
+and the placement density raised to 0.60. It was judged at global route: 24,796 um2
+of cells at 57% utilization, an overflow of 74 tracks on 72 gcell edges with no edge
+short of tracks, the tightest area from (161.9, 131.1) to (164.2, 133.4) um at 104%
+of what detailed routing can fill, 0.1% of the die above 100%, and a worst setup
+slack of +7.13 ps. The router's own lines are in the tools' log excerpts, section
+Release 2.0, first global route.
 
 The overflow lies at two places only: the mouths of the 8 um channels between D4 and
 D5 (north row, y 130 um) and between D12 and D13 (south row, y 40 um), both on M3,
