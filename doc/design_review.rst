@@ -403,8 +403,10 @@ release 2.1.
      - serious
      - Release 2.1's configuration sets its own ``patience = 10`` with release
        2.0's reason, from that pass's times under load (up to 468 s).
-     - sign-off ``rtl`` on release 2.1 in a clean ``make signoff`` and its release
-       run, not yet run
+     - sign-off ``rtl`` on release 2.1: 7 of 7 in 1,441 s in the clean-checkout
+       ``make signoff`` of commit 31310b3, beside release 1.1's sign-off run, with
+       its longest SAT pass at 392 s (run record of release 2.1, section
+       Clean-checkout make signoff of four releases), and in the release run
    * - M2
      - Routed as release 1.1 was (incremental global route, then detailed route),
        the ECO would reroute neighbouring nets and the clock trunks too, with thin
@@ -415,9 +417,12 @@ release 2.1.
        other net as fixed wiring, and their wiring is spliced back. The [frozen]
        table holds the base layers, the clock tree and V4 to M9, and a goal bounds
        the rerouted nets.
-     - ``make compact-eco-check`` and sign-off ``frozen`` (19 of 19) on release
-       2.1; the ECO goals in a run with every figure, the clock-tree own check and
-       the timing ECO's report on sign-off's parasitics not yet run
+     - ``make compact-eco-check`` and sign-off ``frozen`` (19 of 19) and ``goals``
+       (12 of 12, with 19 nets rerouted and no cell added, removed, moved or
+       resized) on release 2.1; the clock-tree own check (port registers within
+       +24.9 ps at SS) and the timing ECO on sign-off's parasitics (nothing to
+       repair), all in the release 2.1 branch of the clean-checkout ``make
+       signoff`` of commit 31310b3
    * - M3
      - Release 2.0's routed-netlist proof compares with the release 1.1 synthesis,
        and must fail on release 2.1, whose ``response_data[1:0]`` differs at an ID
@@ -429,5 +434,6 @@ release 2.1.
        release 2.0's netlist outside the ID cone; the proof against the fresh
        synthesis finished in 67 s.
      - ``make compact-eco-equiv`` passes, and fails on release 2.0's routed netlist
-       at ``u_registers.response_data[0]`` and ``[1]``; not yet an own check of a
-       release 2.1 branch of ``make signoff``
+       at ``u_registers.response_data[0]`` and ``[1]``; it is an own check of the
+       release 2.1 branch of ``make signoff``, and passed in the clean-checkout run
+       of commit 31310b3

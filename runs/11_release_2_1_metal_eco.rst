@@ -100,14 +100,11 @@ Routing
 
 ``make compact-eco-route`` holds the other 88,237 nets as special wiring (1,696,255
 shapes and vias) and routes the 19 changed nets on M2 to M4. M1 is left to the
-vias because of the tie-net loops of the earlier try. The router reports::
+vias because of the tie-net loops of the earlier try. The router reports 167 um of
+wire (6 um on M2, 106 um on M3, 54 um on M4), 278 vias and no violation (its own
+lines are in the tools' log excerpts, section Release 2.1, routing of the ECO's
+nets), and the route stage's own wiring check passes::
 
-   Total wire length = 167 um.
-   Total wire length on LAYER M2 = 6 um.
-   Total wire length on LAYER M3 = 106 um.
-   Total wire length on LAYER M4 = 54 um.
-   Total number of vias = 278.
-   [INFO DRT-0199]   Number of violations = 0.
    spare_route: 0 wiring faults
 
 The splice takes the 19 nets' statements alone. ``make compact-eco-layout`` then
@@ -136,11 +133,9 @@ nets: 1 nets outside the change differ, _055079_``).
 ``make compact-eco-equiv`` proves the patched RTL equal to release 2.1's synthesis
 and that equal to the routed netlist, register by register, in 67 s on three
 threads. With release 2.0's routed netlist in place of release 2.1's
-(``METAL_EQUIV_NETLIST``) it fails::
-
-   Found difference for PO: u_registers.response_data[0]$_DFFE_PP_:data (index 0)
-   Found difference for PO: u_registers.response_data[1]$_DFFE_PP_:data (index 1)
-   Verdict: NOT-EQUIVALENT (exit 1)
+(``METAL_EQUIV_NETLIST``) it fails, not equivalent, with differences at the next
+states of ``u_registers.response_data[0]`` and ``response_data[1]`` alone (the tools'
+log excerpts, section Release 2.1, equivalence with release 2.0's netlist).
 
 Timing
 ------
@@ -179,7 +174,8 @@ The worst setup path runs from ``u_lane_pair_1.butterfly_first_pass`` to
 ``scan_in[0]`` to the scan input of ``u_sets.kernel_table[6][53]``. Neither touches
 an ECO net. Sign-off's slack check, which times each mode and corner in a session
 of its own and counts port paths from the mean clock arrival, gives release 2.0
-+9.9 ps setup and +6.4 ps hold (commit 59e4c01). It was not run on release 2.1.
++9.9 ps setup and +6.4 ps hold (commit 59e4c01), and the same on release 2.1
+(section Full sign-off on the ECO's build).
 
 The timing ECO finds nothing to repair (``eco: worst setup slack 9.7 ps, worst hold
 slack 2.3 ps``). It reads ``func`` mode alone, so the report of each mode now also
@@ -194,7 +190,8 @@ over the margin.
 
 The 414 clock nets are those of release 2.0, so the port registers keep release
 2.0's arrivals, which the project's clock tree check puts within +24.9 ps at SS
-(commit 59e4c01). That check was not rerun on release 2.1.
+(commit 59e4c01). On release 2.1 it gives the same, +24.9 ps at SS and +11.7 ps at
+FF (section Full sign-off on the ECO's build).
 
 Views
 -----
@@ -209,7 +206,7 @@ release 2.0's, and the LEF holds release 2.0's lines with the supply pins first.
 Sign-off in parts
 -----------------
 
-A full sign-off of release 2.1 was not run. Each part below ran alone with ``-j 1``.
+Before the configuration had run in full, each part below ran alone with ``-j 1``.
 
 .. list-table::
    :header-rows: 1
@@ -232,14 +229,167 @@ A full sign-off of release 2.1 was not run. Each part below ran alone with ``-j 
        synchronizer. ``SIGNOFF PARTIAL ester_dft_compact_eco (not signed off): 1
        passed``
 
-Not run
--------
+Full sign-off on the ECO's build
+--------------------------------
 
-The sign-off checks ``lock``, ``rtl``, ``bench``, ``gatesim``, ``slack``,
-``clocks``, ``electrical``, ``routing``, ``antenna``, ``drc``, ``lvs``, ``power``,
-``ir``, ``rebuilt`` and ``record`` were not run on release 2.1, so its ``goals``
-check stays failed for want of figures and the views are not held to a new build by
-sign-off. Release 2.1 has no branch in ``make signoff`` yet.
+The whole configuration then ran once on the same build, with the tree at commit
+3bf3ee0: ``signoff run signoff/ester_dft_compact_eco.toml -j 8``, with CI running in
+a clean clone beside it for most of the time. It took 1,480 s, and every check but
+``record`` passed::
+
+   PASS  frozen       19 of 19 items passed, 258 s
+   PASS  crossings    10 of 10 items passed, 159 s
+   PASS  slack        36 of 36 items passed, 318 s
+   PASS  rtl          7 of 7 items passed, 1334 s
+         note: not a full proof: 277 of 43747 compare points rest on 20000 random cycles
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 134 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for ester_dft_compact_eco: run once with --record, and commit it
+   SIGNOFF FAIL ester_dft_compact_eco (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+``record`` fails because no run had yet recorded release 2.1's figures; the
+clean-checkout ``make signoff`` below records them. The figures that the run printed
+equal release 2.0's where the change cannot reach them: setup +9.9 ps (``func`` at
+SS), hold +6.4 ps at FF, 170.93 mW, cell area 12,375 um2, 58,330 timed endpoints, 5,923
+and 5,852 cycles. The crossing check names ``rst_n`` in ``func`` mode only through
+its synchronizer, and its one note of an exception not verified is the shift-mode
+entry, which stays as in release 2.0. A process listing every two seconds, started
+six minutes into the run, saw the ``rtl`` check's pass at a conflict limit of 3,000
+take 422 s, under the cut-off of 1,800 s that ``patience = 10`` gives.
+
+Release 2.1's own checks then ran on the same build, one at a time on two to four
+threads (``make signoff`` runs them as the release 2.1 branch), and each passed::
+
+   PASS metal-only change: cells as at the start, 19 nets rewired, all of them change nets, frozen layers V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad and 414 clock nets unchanged
+   equivalence: PASS
+   PASS scan shift: 16 chains of 78 to 918 flip-flops traced and shifted
+   PASS four-state: 2 of 2 views with known control outputs after reset
+   PASS vt share: SLVT 11.20% of 83264 logic cells (limit 32%)
+   PASS outline: die 256.230 x 176.040 um, aspect 1.456, utilization 58.3%, outline frozen in flow/compact.mk
+   PASS clock_tree SS: clk skew 50.2 ps, mean insertion 255.9 ps; pclk skew 2.8 ps, mean insertion 123.0 ps; SRAM clocks 48.3 to 67.4 ps ahead; port registers within +24.9 ps (clk), -2.0 ps (pclk)
+   PASS clock_tree FF: clk skew 36.9 ps, mean insertion 153.9 ps; pclk skew 3.5 ps, mean insertion 75.9 ps; SRAM clocks 36.1 to 45.5 ps ahead; port registers within +11.7 ps (clk), -1.9 ps (pclk)
+   PASS ir share: VDD 1.80%, VSS 1.61% within the block's 2.0% (estimate)
+
+The own checks that need sign-off's parasitics ran on this run's folder:
+the timing ECO on sign-off's parasitics found nothing to repair (``eco: worst setup
+slack 9.7 ps, worst hold slack 2.3 ps``), and the farthest bank check passed at SS
+(worst setup 155.1 ps, D6 R1) and at FF.
+
+CI
+--
+
+CI gained the function checks of release 2.1's patches: the sign-off command's
+``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` under release 2.1's
+configuration, and its testbench in the team's simulator. In a clean clone of
+commit fe7c57d with an empty HOME, beside the full sign-off above, it took 864 s
+(14.4 minutes) and printed ``ci: 8 passed, 0 failed``.
+
+Clean-checkout make signoff of four releases
+--------------------------------------------
+
+``make signoff`` gained release 2.1 as a fourth branch, which waits for release
+2.0's routed database, builds release 2.1's layout, activity and views from it, runs
+the sign-off command in one of the two slots, and then its own checks: the
+metal-only check, the equivalence chain (in place of release 2.0's routed-netlist
+proof), the timing ECO on sign-off's parasitics, and the release's own checks on
+release 2.1's database, chains, views and parasitics. A clean clone of commit
+31310b3, with ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record``, ran
+alone from 08:21 to 09:34 and exited 0 after 4,384 s (73 minutes). The memory in
+use, sampled every 20 s, peaked at 40.9 GB, while release 1.0's and 2.0's sign-off
+runs and release 2.1's gate-level activity runs went side by side::
+
+   SIGNOFF PASS ester_dft_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS ester_dft: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS ester_dft_compact_eco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS ester_dft_eco: 31 passed; not applicable: antenna, levels, record
+   signoff: release 1.0 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 1.1 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 2.0 SIGNOFF PASS, 0 own check groups failed
+   signoff: release 2.1 SIGNOFF PASS, 0 own check groups failed
+
+Both routed databases were built afresh and equal those of the ECO's build: the
+final DEF of release 2.0 has the MD5 ``27c7b48813c0c8c3ce6abf8dfbf67cf7`` and that
+of release 2.1 ``de13f879452cec264453eca98be64f59``. The run recorded release 2.1's
+figures in ``runs/signoff.csv`` (commit 8c95f6e) and left the other releases' rows
+as they were. The ``rtl`` check of each release, and its longest SAT pass from a
+process listing every two seconds, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``rtl`` check
+     - Points on random runs
+     - Longest SAT pass
+   * - 1.0
+     - 7 of 7, 1,239 s
+     - 276 of 43,747
+     - 360 s at 3,000 conflicts
+   * - 1.1
+     - 7 of 7, 1,248 s
+     - 275
+     - 380 s at 3,000 conflicts
+   * - 2.0
+     - 7 of 7, 1,378 s
+     - 282
+     - 374 s at 3,000 conflicts
+   * - 2.1
+     - 7 of 7, 1,441 s
+     - 277
+     - 392 s at 3,000 conflicts
+
+At ``patience = 10`` that pass has 1,800 s, 4.6 times the longest time seen here.
+The run took 4,384 s for four releases, against 5,045 s for three at commit cc6f26b:
+the layouts now take minutes, and the four sign-off runs, two at a time, take most
+of the time.
+
+Release run
+-----------
+
+The release run, ``signoff run signoff/ester_dft_compact_eco.toml --release -j 4``,
+ran alone on the build of that ``make signoff`` at commit 8c95f6e, which adds the
+recorded figures, from 09:40 to 10:20. It ended ``SIGNOFF PASS`` in 2,412 s, with
+16.6 GB in use at the peak (sampled every 20 s)::
+
+   PASS  frozen       19 of 19 items passed, 219 s
+   PASS  crossings    10 of 10 items passed, 286 s
+   PASS  slack        36 of 36 items passed, 543 s
+   PASS  rtl          7 of 7 items passed, 1230 s
+         note: not a full proof: 277 of 43747 compare points rest on 20000 random cycles
+   PASS  gatesim      24 of 24 items passed, 1841 s
+   PASS  mutants      2 of 2 items passed, 2270 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 130 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ester_dft_compact_eco: 32 passed; not applicable: antenna, levels
+
+Its figures equal the recorded ones: setup +9.943 ps (``func`` at SS, from
+``u_lane_pair_1.butterfly_first_pass`` to ``u_lane_pair_1.lanes[0].u_radix.pre_add_held[1][16]``),
++685.47 ps (``shift``), hold +6.447 ps at FF in both modes (``scan_in[0]`` to the
+scan input of ``u_sets.kernel_table[6][53]``), port skew 25.1 ps at SS and 12.0 ps at
+FF on ``clk``, IR drop 1.737% on VDD and 1.295% on VSS at 170.9 mW (estimates), 0 of
+88,258 nets open and 0 shorts in LVS, 258 deck rules on 94 of 468 windows with no
+judged marker, coverage 99.1% of lines and 98.0% of branches, mutants 27 of 30 and
+18 of 20. The crossing check lists ``rst_n`` in ``func`` mode once, through its
+synchronizer, and the ``other`` entry for ``rst_n`` and ``presetn`` in shift mode
+with 0 crossings. The ``rtl`` check's pass at 3,000 conflicts took 395 s.
+
+The ID on release 2.0's netlist
+-------------------------------
+
+After the release run, the sign-off command's gate-level runs judged release 2.0's
+routed netlist with release 2.1's testbench, from a copy of the configuration in
+the build folder whose layout variable names release 2.0's layout:
+``signoff run build/probe_id.toml --only gatesim -j 8``. The runs of release 2.1's
+synthesized netlist passed, and every run of release 2.0's routed netlist failed at
+the boot's ID read (256 s)::
+
+   FAIL  gatesim      12 of 24 items passed, 254 s
+         fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR [workload] 157.7 ns: ID: read 0xe5d00401 from 0x000, expected 0xe5d00402 under mask 0xffffffff
+
+The same runs pass on release 2.1's routed netlist in the release run (``gatesim``
+24 of 24).
 
 Earlier try on an intermediate layout
 -------------------------------------

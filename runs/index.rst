@@ -272,3 +272,27 @@ run is in this folder.
      - n/a
      - n/a
      - as release 2.0, no cell changed
+   * - Release 2.1 (11), full sign-off on the ECO's build at 3bf3ee0
+     - ``SIGNOFF FAIL`` on ``record`` alone (no recorded row yet), 31 checks pass
+     - +9.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - n/a
+     - 0
+     - 12,375 (sign-off)
+   * - Releases 1.0 to 2.1, clean ``make signoff`` of 31310b3
+     - ``SIGNOFF PASS`` for all four, every own check passing, 4,384 s
+     - +9.9 (2.1, sign-off)
+     - 0
+     - +6.4 (2.1, sign-off)
+     - n/a
+     - 0
+     - 12,375 (2.1, sign-off)
+   * - Release 2.1 (11), release run at 8c95f6e
+     - ``SIGNOFF PASS``, 32 checks, ``rtl`` 7 of 7, record 25 of 25
+     - +9.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - n/a
+     - 0
+     - 12,375 (sign-off)

@@ -18,9 +18,10 @@ design = "eco/release_2_1_design.json"
 # load of a clean make signoff; ten times the 180 s cut-off is 1,800 s, almost
 # four times that. A cut-off pass makes the check fail through its second
 # reading of the RTL (the run record of release 2.0, section Time of the rtl
-# check), and a configuration does not inherit the factor. The rtl check has
-# not been run on release 2.1. The factor only lengthens time-outs: nothing
-# that is judged changes.
+# check), and a configuration does not inherit the factor. On release 2.1
+# that pass took 392 s in a clean make signoff and 395 s in the release run
+# (the run record of release 2.1). The factor only lengthens time-outs:
+# nothing that is judged changes.
 patience = 10
 
 [vars]
