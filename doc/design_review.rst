@@ -225,7 +225,7 @@ by their plusargs (``test=lengths`` and so on).
        reset cleared the APB side's copy of the core reset state.
      - moderate
      - That synchronizer takes no reset, so it follows the core's reset state through
-       an APB reset and the access ends at once with PSLVERR.
+       an APB reset and the access ends with PSLVERR after one wait state.
      - ``test=access_reset``
    * - E3
      - A core reset during an access's acknowledge phase cleared the acknowledge and

@@ -499,11 +499,14 @@ Reset     What it does alone
 rst_n     ends every transfer on both streams, one cycle before the logic
           behind them enters reset, so no beat is accepted or offered in
           reset. It empties the descriptor queue and the tables, so every
-          user in the block is lost, and clears ERROR, the counters and
-          ``TW_ADDR``. The SRAM contents stay, so the twiddle tables need no
-          reload. APB accesses that start meanwhile end with PSLVERR.
-presetn   ends the APB access in progress and leaves the core running.
-          Descriptors already pushed stay queued.
+          user in the block is lost. It clears ERROR and the counters, and
+          keeps ``TW_ADDR`` and ``TW_LOW``. The SRAM contents stay, so the
+          twiddle tables need no reload. APB accesses in flight or started
+          during it end as the interface description, section APB timing,
+          states.
+presetn   ends the APB access in progress, clears ``TW_ADDR`` and
+          ``TW_LOW`` and leaves the core running. Descriptors already pushed
+          stay queued.
 ========  ==================================================================
 
 After a core reset the input drops beats until one carries the tag of the descriptor

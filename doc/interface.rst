@@ -66,7 +66,9 @@ Registers
 
 Registers are 32 bits wide at word-aligned byte addresses. ``apb_paddr[1:0]`` is
 ignored. An access to an address that is not listed ends with PSLVERR, reads 0 and
-changes nothing.
+changes nothing. Bits that the tables below do not list read 0 and are ignored by
+writes, those of ``DESCRIPTOR`` included. A write to ``ID`` or ``STATUS`` ends OKAY
+and changes nothing.
 
 =======  ==============  ======  ================================================
 Offset   Name            Access  Contents
@@ -144,7 +146,8 @@ Bits   Field
 
 The length is N = 12 x 2^a x 3^b x 5^c. A push whose N exceeds 3,240, or whose a,
 b or c is out of range, ends with PSLVERR and sets ERROR bit 5. A push to a full
-queue ends with PSLVERR and sets ERROR bit 3. Either way the queue is unchanged.
+queue ends with PSLVERR and sets ERROR bit 3. Either way the queue is unchanged. A
+push of an unsupported length to a full queue sets bit 5 alone.
 
 Twiddle loading
 ~~~~~~~~~~~~~~~
@@ -162,9 +165,9 @@ Every access crosses into the core clock, so PREADY rises a few ``pclk`` cycles
 after the access phase starts. The core carries out each access exactly once or
 refuses it, and a core reset never repeats one:
 
-- An access that starts while the core is in reset ends at once with PSLVERR, reads
-  0 and changes nothing. This holds from the first ``pclk`` cycle after an APB reset
-  too.
+- An access that starts while the core is in reset ends after one wait state with
+  PSLVERR, reads 0 and changes nothing. This holds from the first ``pclk`` cycle
+  after an APB reset too.
 - An access that the core carried out before its reset began keeps its effect and
   ends with its own response (OKAY with the value read, or the PSLVERR of its own
   refusal), even where PREADY comes after the reset began.
@@ -187,11 +190,14 @@ block answers each user with N samples on the output stream, in the same order, 
 the user's tag and block exponent in TUSER on every beat and TLAST on the last.
 
 ``s_axis_tready`` is high only while a descriptor is at the head of the queue or a
-user is open, the set has room and the block is out of reset. It comes from a
-register behind a two-beat input buffer, so it falls up to two cycles after the last
-beat that the block can use (the end of the last queued user, or an early TLAST). The
-beats taken in those two cycles wait in the buffer and are handled by the rules
-below as the start of the next user. A symbol closes at its
+user is open, the set has room and the block is out of reset. While beats past N
+are dropped, it stays high whatever the queue and the room. The fill takes no beat
+in the cycle after a user's last sample, so ``s_axis_tready`` can fall for one cycle
+early in the next user. TREADY comes from a register behind a two-beat input buffer,
+so it falls up to two cycles after the last beat that the block can use (the end of
+the last queued user, or an early TLAST). The beats taken in those two cycles wait in
+the buffer and are handled by the rules below as the start of the next user. A
+symbol closes at its
 sixteenth user, at a user that does not fit in the 4,096 samples of a set, or at a
 user whose descriptor is marked last. You should mark the last user of every symbol,
 because a set that is not closed is not transformed until a user that does not fit
@@ -213,15 +219,22 @@ Kernel reads and kernel writes    Writes go first. A read on the bank of a write
                                   the previous pass of its user has written it.
 Kernel and ports                  Never share a set.
 APB twiddle write and transform   The write is refused with PSLVERR (ERROR bit 4).
-Descriptor push, queue full       Refused with PSLVERR (ERROR bit 3).
-Input beat, queue empty           Not accepted: ``s_axis_tready`` is low.
+Descriptor push, queue full       Refused with PSLVERR (ERROR bit 3, or bit 5 alone where the
+                                  length is not supported).
+Input beat, queue empty           Not accepted, because ``s_axis_tready`` is low, except while
+                                  beats past N are dropped.
 Early TLAST                       The user is padded with zeros to N samples while
                                   ``s_axis_tready`` is low (ERROR bit 0, ``EARLY``).
 Late TLAST                        Beats past N are dropped up to TLAST, or up to a beat with
-                                  another tag, which starts the next user (ERROR bit 1, ``LATE``,
-                                  ``DROPPED``).
+                                  another tag, which starts the next user even where it carries
+                                  TLAST (ERROR bit 1, ``LATE``, ``DROPPED``). Where that beat
+                                  comes right after the Nth beat, nothing is dropped and no error
+                                  is counted.
 Tag mismatch                      The beat is accepted as data of the open user (ERROR bit 2,
                                   ``MISMATCH``).
+Clear and event in one cycle      Where a write to ``ERROR`` or to a counter falls in the cycle
+                                  of an event that it would clear, the event is kept. The bit
+                                  stays set, and the counter reads 1.
 Two APB accesses                  APB admits one at a time; the order is the bus order.
 ================================  ===============================================================
 
@@ -237,9 +250,8 @@ A core reset (``rst_n`` low) alone:
   the drain, so every user in the block is lost;
 - clears ERROR and the counters, and keeps ``TW_ADDR``, ``TW_LOW`` and the SRAM
   contents, so the twiddle tables need no reload and a load in progress can go on;
-- leaves the APB side running. Each access in flight ends as section APB timing
-  states: carried out once with its own response, or refused with PSLVERR and no
-  effect. An access that starts while the core is in reset ends at once with PSLVERR.
+- leaves the APB side running. Every access that the reset meets, or that starts
+  during it, ends as section APB timing states.
 
 After a core reset the input drops beats until one carries the tag of the descriptor at
 the head of the queue (ERROR bit 6, ``DROPPED``), so the rest of an interrupted user is
@@ -285,8 +297,8 @@ rate of well-formed traffic is the same.
    * - E2
      - An access starts in the first ``pclk`` cycles after an APB reset while the core
        is still in reset.
-     - The access waits for the end of the core reset instead of ending at once with
-       PSLVERR, so the bus hangs as long as the core reset lasts.
+     - The access waits for the end of the core reset instead of ending with PSLVERR
+       after one wait state, so the bus hangs as long as the core reset lasts.
      - Wait at least three ``pclk`` cycles after the APB reset ends.
    * - E3
      - A core reset begins while an access that the core has carried out waits for its

@@ -74,6 +74,12 @@ the group g in [0, P / (S_i r_i)). Output t of the butterfly replaces input t
 (in place) after multiplication by the twiddle W_(S_i r_i)^(j t), where
 W_M = exp(+j 2 pi / M). The last stage of a dimension has S = 1 and no twiddles.
 
+The first pass is the exception. It multiplies x_b - x_(b+N/2) by W_P2^(n1(b)) (see
+Word layout), so where the top bit of x_b's n1 is 1, the twiddle's exponent is
+j + P2/2, with j the rest of n1. At j = 0 the pass then reads entry 0 of W_1024, and
+the difference is not exact. For example, a 12-point user whose only nonzero sample
+is x[8] = 16386 gives X[3] = 2048, where the stage rule would give 2049.
+
 After all passes, output index k of a dimension, written as digits
 k = d_0 + r_0 d_1 + r_0 r_1 d_2 + ..., lies at position n = sum of d_i S_i
 (digit reversal).
@@ -342,10 +348,10 @@ Descriptors, sets and the swap
 ------------------------------
 
 Descriptors are pushed over APB ahead of their data into a 16-entry queue. The fill
-takes the descriptor at the head of the queue when it starts a user and moves it
-into the fill table of the idle set. Each set's users are held in one of three
-16-entry tables (fill, kernel and drain), so the queue is free again as soon as a
-user starts.
+moves the descriptor at the head of the queue into the fill table of the idle set
+when it takes the user's first beat. Each set's users are held in one of three
+16-entry tables (fill, kernel and drain), so the queue has room again as soon as
+that beat is taken.
 
 A set closes when its sixteenth user has been filled, when the user at the head of
 the queue does not fit (the set's total would pass 4,096 samples), or when a user
@@ -370,8 +376,9 @@ The fill writes exactly N samples for every user:
   ``s_axis_tready`` is low.
 - After the Nth beat without TLAST, beats are dropped up to and including TLAST, or
   up to a beat whose tag differs from the tag of the user's Nth beat, which then
-  starts the next user. The Nth beat's tag is used, and not the descriptor's, so
-  that a user sent with a wrong tag does not end its own dropping.
+  starts the next user even where it carries TLAST. The Nth beat's tag is used, and
+  not the descriptor's, so that a user sent with a wrong tag does not end its own
+  dropping.
 - A beat whose tag differs from the descriptor's is accepted as data.
 - After a core reset, beats are dropped until one carries the tag of the descriptor
   at the head of the queue. The host must not reuse the tag of a user that a reset
@@ -420,7 +427,8 @@ one outcome:
   synchronizer in the core, and kept through a core reset. A ``TW_HIGH`` write that
   reaches the core after a short core reset then still writes the word addressed.
 - The APB side's copy of the core reset state is not cleared by the APB reset, so an
-  access right after an APB reset sees a core in reset and ends at once.
+  access right after an APB reset sees a core in reset and ends as the interface
+  description, section APB timing, states.
 - The APB request is cleared by the APB reset state (the second or third stage of
   its synchronizer), one ``pclk`` cycle before the core's copy of that state is
   released, so the core never carries out after an APB reset an access that the
