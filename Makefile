@@ -142,18 +142,10 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_SRC_INPUTS := $(sort $(shell git ls-files rtl tb tests) design.json $(ECO_PATCHES) flow/ir_activity.py scripts/cell_models.py)
 ECO_SYNTH_DIR := $(ECO_WORK)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_LAYOUT := $(ECO_WORK)/layout
-ECO_VARIANT := eco
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
-ECO_VIEWS := $(ECO_WORK)/views
-ECO_ACTIVITY := $(ECO_WORK)/activity/workload.saif
 
-.PHONY: eco-src eco-synth eco-cones eco-layout eco-activity eco-views eco-update-views eco-timing-check eco-logic \
-	eco-frozen eco-update-frozen eco-picture
+.PHONY: eco-src eco-synth
 eco-src: $(ECO_SRC)/patched
-eco-synth: $(ECO_NETLIST) $(ECO_SYNTH_DIR)/cones.json
-eco-cones: $(ECO_SYNTH_DIR)/cones.json
-eco-layout: $(ECO_RESULTS)/6_final.gds
+eco-synth: $(ECO_NETLIST)
 
 $(ECO_WORK)/src.stamp: FORCE
 	$(call update_stamp,$(ECO_SRC_INPUTS),"patches $(ECO_PATCHES)")
@@ -184,63 +176,9 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.stamp
 	$(SYNTHESIZE) $(ECO_SYNTH_DIR)/rtl.f $(SDC) $(ECO_SYNTH_DIR) $(THREADS)
 	$(PYTHON) flow/netlist_stats.py --netlist $@ --liberty $(SLOW_LIBERTY) --json $(ECO_SYNTH_DIR)/stats.json
 
-# Registers whose next-state cone differs from the release netlist's
-$(ECO_SYNTH_DIR)/cones.json: $(ECO_NETLIST) $(NETLIST) eco/eco_cones.py
-	$(PYTHON) eco/eco_cones.py compare --old $(NETLIST) --new $(ECO_NETLIST) --liberty $(SLOW_LIBERTY) \
-		--patch eco/rtl.patch --work $(ECO_SYNTH_DIR)/cones --threads $(THREADS) --output $@
-
-# Layout ECO on the released routed database, which is read and never written.
-# Each step saves a database, and ECO_FROM names the step to start from. The
-# ECO times the database with the release flow's parasitics, which a clean
-# checkout has when the ECO runs, so that it repeats exactly.
-ECO_FROM ?= patch
-ECO_SESSION = RELEASE_DB=$(RESULTS)/6_final.odb ECO_DIR=$(ECO_LAYOUT) ECO_RESULTS=$(ECO_RESULTS) ECO_FROM=$(ECO_FROM) \
-	SDC_FILE=$(abspath $(SDC)) LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
-	ECO_SPEF=$(RESULTS)/6_final.spef $(RUN_ROUTER) eco/functional_eco.tcl
-
-$(ECO_LAYOUT)/eco_patch.tcl: $(ECO_SYNTH_DIR)/cones.json $(RESULTS)/6_final.v eco/eco_cones.py
-	mkdir -p $(ECO_LAYOUT)
-	$(PYTHON) eco/eco_cones.py patch --new $(ECO_NETLIST) --liberty $(SLOW_LIBERTY) \
-		--cones $(ECO_SYNTH_DIR)/cones.json --layout $(RESULTS)/6_final.v --work $(ECO_LAYOUT)/matches --output $@
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_LAYOUT)/eco_patch.tcl eco/functional_eco.tcl
-	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS)
-	$(ECO_SESSION) 2>&1 | tee $(ECO_LAYOUT)/eco.log; test $${PIPESTATUS[0]} -eq 0
-	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-
-# The cells that the ECO removed, as the sign-off configuration excepts them
-# from the frozen placement (eco-update-frozen copies the list for a commit)
-ECO_REMOVED := $(ECO_LAYOUT)/removed.toml
-eco-frozen: $(ECO_RESULTS)/6_final.gds eco/removed_cells.py
-	$(PYTHON) eco/removed_cells.py --start $(RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def --output $(ECO_REMOVED)
-
-eco-update-frozen: eco-frozen
-	cp $(ECO_REMOVED) signoff/$(TOP)_eco.removed.toml
-
-# The ECO's logic against the patched netlist: the changed registers proved,
-# every register under random patterns
-eco-logic: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/cones.json
-	$(PYTHON) eco/eco_cones.py verify --new $(ECO_NETLIST) --layout $(ECO_RESULTS)/6_final.v --liberty $(SLOW_LIBERTY) \
-		--cones $(ECO_SYNTH_DIR)/cones.json --work $(ECO_LAYOUT)/logic 2>&1 | tee $(ECO_LAYOUT)/logic.log; \
-		test $${PIPESTATUS[0]} -eq 0
-
-# The stock flow writes the final files of the variant, with the release's
-# own GDS merge and report. Its steps run one at a time, as make signoff
-# runs the two releases side by side and the GDS merge reads the report's DEF.
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_RUN) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
-	$(FLOW_RUN) FLOW_VARIANT=$(ECO_VARIANT) do-gds
-	test -s $@ && test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v
-
 # Layout picture of release 1.0
 picture: $(RESULTS)/6_final.gds flow/picture.tcl
 	PICTURE_DEF=$(abspath $(RESULTS))/6_final.def PICTURE_PNG=$(abspath $(FLOW_WORK))/ester_dft.png \
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl
-
-# Layout picture of the ECO, the current release (doc/ester_dft.png is a copy)
-eco-picture: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
-	PICTURE_DEF=$(abspath $(ECO_RESULTS))/6_final.def PICTURE_PNG=$(abspath $(ECO_WORK))/ester_dft.png \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl
 
 # Feed points of the IR-drop check, taken from the routed layout's M9 straps
@@ -334,21 +272,6 @@ endef
 views: $(VIEW_INPUTS)
 	$(call build_views,$(RESULTS),$(VIEWS),$(ACTIVITY))
 
-# Hand-off views of the ECO, with the activity of the patched testbench on
-# the ECO's routed netlist. The activity script runs from the patched
-# sources, where it finds the patched RTL and testbench.
-ECO_VIEW_INPUTS := $(ECO_RESULTS)/6_final.gds flow/write_views.tcl flow/check_view_sdc.tcl flow/pin_file.py \
-	flow/scan_view.py flow/ir_view.py signoff/ir_sources.toml $(ECO_ACTIVITY)
-
-eco-activity: $(ECO_ACTIVITY)
-
-$(ECO_ACTIVITY): $(ECO_RESULTS)/6_final.gds $(ECO_SRC)/patched $(SIMULATE)
-	rm -f $@ && mkdir -p $(@D)
-	$(PYTHON) $(ECO_SRC)/flow/ir_activity.py --netlist $(ECO_RESULTS)/6_final.v --work $(@D) --output $@ --threads $(THREADS)
-
-eco-views: $(ECO_VIEW_INPUTS)
-	$(call build_views,$(ECO_RESULTS),$(ECO_VIEWS),$(ECO_ACTIVITY))
-
 # Read one mode's constraints into a fresh session with the views alone, and
 # fail on any warning or error from the constraints on
 VIEW_SDC ?= $(VIEWS)/$(TOP)_func.sdc
@@ -362,16 +285,11 @@ check-view-sdc:
 	echo "views: $(notdir $(VIEW_SDC)) reads cleanly," $$(sed -n 's/^check_view_sdc: \([0-9].*\)/\1;/p' $$log.part)
 
 # Copy the text views just built for a commit: those of release 1.0 to
-# views/release_1.0/, those of release 2.0 to views/release_2.0/ and those
-# of the ECO, release 1.1, to views/
+# views/release_1.0/ and those of release 2.0 to views/release_2.0/
 VIEWS_COMMITTED ?= views/release_1.0
 update-views:
 	@for view in $(TEXT_VIEWS); do test -s $(VIEWS)/$$view || { echo "update-views: $(VIEWS)/$$view is missing, run make views"; exit 1; }; done
 	mkdir -p $(VIEWS_COMMITTED) && cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) $(VIEWS_COMMITTED)/
-
-eco-update-views:
-	@for view in $(TEXT_VIEWS); do test -s $(ECO_VIEWS)/$$view || { echo "eco-update-views: $(ECO_VIEWS)/$$view is missing, run make eco-views"; exit 1; }; done
-	mkdir -p views && cp $(addprefix $(ECO_VIEWS)/,$(TEXT_VIEWS)) views/
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_DIR)/passed
@@ -399,45 +317,40 @@ bench:
 OWN_CHECKS = "$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG)"
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-# Sign-off judges release 1.0, the ECO (release 1.1), release 2.0 and its
-# metal-only ECO (release 2.1), each with its own configuration, on four
-# branches that make runs side by side once their layouts are built: each
-# branch builds its views, runs the sign-off command, its timing ECO check and
-# its own checks, and leaves its status behind. The views are built first, so
-# that sign-off holds the committed ones to them. Every branch runs to the
-# end even where another fails, so that one run shows every miss. Sign-off's
-# own IR results join the hand-off views beside those of make views. A branch
-# counts as signed off only where the sign-off command ends SIGNOFF PASS;
-# SIGNOFF OPEN, with items pending, does not count. make signoff fails unless
-# all four are signed off and their own checks pass. Release 2.1 starts from
-# release 2.0's routed database, so its branch waits for that layout.
+# make signoff judges release 2.2, the release at hand-off. It builds release
+# 2.0's layout, release 2.1's metal-only ECO on it and release 2.2's
+# functional ECO on that, then the views of release 2.2, runs the sign-off
+# command and the release's own checks, and leaves their status behind. The
+# views are built first, so that sign-off holds the committed ones to them.
+# Sign-off's own IR results join the hand-off views beside those of make
+# views. The release counts as signed off only where the sign-off command
+# ends SIGNOFF PASS; SIGNOFF OPEN, with items pending, does not count.
+# make signoff-compact and make signoff-metal judge releases 2.0 and 2.1 on
+# the same layouts, and may run beside it.
 # SIGNOFF_JOBS sets each sign-off run's jobs; one run peaks at
 # about 21 GB.
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_LOGS := build/signoff_logs
-ECO_SIGNOFF := signoff/$(TOP)_eco.toml
 
-.PHONY: signoff-release signoff-eco signoff-compact signoff-metal signoff-compact-layout
-# Release 2.0 runs the release branch on the derivative's layout, which make
-# builds alongside that of release 1.0. Every sign-off run waits for one of
-# two slots, so that no more than two run at once.
+.PHONY: signoff-release signoff-compact signoff-metal signoff-compact-layout signoff-2.2
+# Release 2.0 runs the release branch on the derivative's layout. Every
+# sign-off run waits for one of two slots, so that no more than two run at
+# once.
 BRANCH ?= release
 LABEL ?= release 1.0
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/slot_*
-	-@$(MAKE) --no-print-directory -j4 signoff-release signoff-eco signoff-compact signoff-metal
-	@failed=0; for branch in release:1.0 eco:1.1 compact:2.0 metal:2.1; do \
-		result="1 -"; test -s $(SIGNOFF_LOGS)/$${branch%:*}.status && result=$$(cat $(SIGNOFF_LOGS)/$${branch%:*}.status); \
+	-@$(MAKE) --no-print-directory signoff-2.2
+	@result="1 -"; test -s $(SIGNOFF_LOGS)/mend.status && result=$$(cat $(SIGNOFF_LOGS)/mend.status); \
 		verdict="not signed off"; [ "$${result% *}" = 0 ] && verdict="SIGNOFF PASS"; \
-		echo "signoff: release $${branch#*:} $$verdict, $${result#* } own check groups failed"; \
-		test "$$result" = "0 0" || failed=1; \
-	done; test $$failed -eq 0
+		echo "signoff: release 2.2 $$verdict, $${result#* } own check groups failed"; \
+		test "$$result" = "0 0"
 
 signoff-compact: eco-synth signoff-compact-layout
 	-@$(MAKE) --no-print-directory compact-signoff-release BRANCH=compact LABEL="release 2.0"
 
-# Release 2.0's routed database, which both its branch and release 2.1's wait
-# for. A failure leaves no status, so both branches count as failed.
+# Release 2.0's routed database, which every later release starts from. A
+# failure leaves no status, so the branches that wait for it count as failed.
 signoff-compact-layout: eco-synth
 	-@$(MAKE) --no-print-directory compact-final
 
@@ -456,18 +369,6 @@ signoff-release: views $(PLACED)/passed
 		echo "== $(LABEL): $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
 	done; \
 	echo "$$status $$failed" > $(SIGNOFF_LOGS)/$(BRANCH).status
-
-signoff-eco: eco-synth eco-layout eco-views
-	@status=0; test -f $(ECO_SIGNOFF) || { echo "signoff: $(ECO_SIGNOFF) is missing"; status=1; }; \
-	echo "signoff: ECO, log in $(SIGNOFF_LOGS)/eco.log"; \
-	{ $(call in_signoff_slot,signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)); } > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/eco.log; grep -q '^SIGNOFF PASS ' $(SIGNOFF_LOGS)/eco.log || status=1; \
-	mkdir -p $(ECO_VIEWS)/signoff_ir && cp build/signoff/$(TOP)_eco/ir/*.csv build/signoff/$(TOP)_eco/ir/*.log $(ECO_VIEWS)/signoff_ir/ || status=1; \
-	$(MAKE) --no-print-directory eco-timing-check || status=1; \
-	failed=0; for check in $(ECO_OWN_CHECKS); do \
-		echo "== ECO: $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
-	done; \
-	echo "$$status $$failed" > $(SIGNOFF_LOGS)/eco.status
 
 # Release 2.1: the metal-only ECO on release 2.0's routed database, judged
 # by its own configuration, with its own checks in place of release 2.0's
@@ -496,24 +397,6 @@ METAL_OWN_CHECKS = "$(MAKE) --no-print-directory compact-eco-check" "$(MAKE) --n
 		CHECKS_DIR=$(METAL_WORK)/checks SIGNOFF_PARASITICS=$(METAL_SIGNOFF_OUT)/parasitics"
 METAL_CHECK_FILES = FINAL_NETLIST=$(METAL_RESULTS)/6_final.v FINAL_DEF=$(METAL_RESULTS)/6_final.def \
 	FINAL_DB=$(METAL_RESULTS)/6_final.odb FINAL_SPEF=$(METAL_RESULTS)/6_final.spef SCAN_CHAINS=$(METAL_RESULTS)/scan_chains.txt
-
-# The ECO database must leave the timing ECO nothing to repair, judged with
-# the ECO's own sign-off parasitics.
-ECO_TIMING_DIR := $(ECO_WORK)/timing
-eco-timing-check:
-	mkdir -p $(ECO_TIMING_DIR)
-	ROUTED_DB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=build/signoff/$(TOP)_eco/parasitics ECO_DIR=$(ECO_TIMING_DIR) \
-	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(ECO_TIMING_DIR)/eco.log
-	@grep -q '^eco: nothing to repair' $(ECO_TIMING_DIR)/eco.log || { echo "eco-timing-check: FAIL, the timing ECO found work or did not run (see $(ECO_TIMING_DIR)/eco.log)"; exit 1; }
-
-# The ECO's own checks take its netlists, chains, database and parasitics,
-# its logic is checked against the patched netlist, and its power grid
-# against the release's.
-ECO_OWN_CHECKS = "$(MAKE) --no-print-directory eco-logic" "$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) FLOW_SYNTH=$(ECO_SYNTH_DIR) VIEWS=$(ECO_VIEWS) \
-	CHECKS_DIR=build/checks_eco SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco/parasitics" \
-	"$(PYTHON) scripts/grid_unchanged.py --start $(RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def" \
-	"$(MAKE) --no-print-directory eco-frozen && cmp signoff/$(TOP)_eco.removed.toml $(ECO_REMOVED) \
-		&& echo 'PASS removed cells: the committed exceptions name exactly the cells that the ECO removed'"
 
 # Release 2.0's routed netlist proved equal to the RTL by the project's
 # equivalence chain, beside sign-off's rtl check, whose undecided points rest
@@ -790,12 +673,201 @@ compact-eco-update-picture: compact-eco-picture
 		cp $$picture doc/ester_dft_release_2_1_$$(basename $$picture); \
 	done
 
+# Release 2.2: the slot order mend on top of release 2.1
+# The mend and the ID revision 3 go onto a copy that carries the patches of
+# releases 1.1 and 2.1, and the copy is synthesized as the release runs it.
+RELEASE_2_2 := build/release_2_2
+RELEASE_2_2_SRC := $(RELEASE_2_2)/src
+RELEASE_2_2_PATCHES := $(RELEASE_2_1_PATCHES) eco/release_2_2_rtl.patch $(wildcard eco/release_2_2_tb.patch)
+RELEASE_2_2_SYNTH := $(RELEASE_2_2)/synth
+RELEASE_2_2_NETLIST := $(RELEASE_2_2_SYNTH)/$(TOP).v
+RELEASE_2_2_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/release_2_2_design.json"))["files"]))')
+
+.PHONY: release-2.2-src release-2.2-synth release-2.2-bench release-2.2-cones
+release-2.2-src: $(RELEASE_2_2_SRC)/patched
+release-2.2-synth: $(RELEASE_2_2_NETLIST)
+release-2.2-cones: $(RELEASE_2_2_SYNTH)/cones.json
+
+$(RELEASE_2_2)/src.stamp: FORCE
+	$(call update_stamp,$(ECO_SRC_INPUTS) $(RELEASE_2_2_PATCHES),"patches $(RELEASE_2_2_PATCHES)")
+
+$(RELEASE_2_2_SRC)/patched: $(RELEASE_2_2)/src.stamp
+	rm -rf $(RELEASE_2_2_SRC) && mkdir -p $(RELEASE_2_2_SRC)/flow $(RELEASE_2_2_SRC)/scripts
+	cp -r rtl tb tests design.json $(RELEASE_2_2_SRC)/
+	cp flow/ir_activity.py $(RELEASE_2_2_SRC)/flow/
+	cp scripts/cell_models.py $(RELEASE_2_2_SRC)/scripts/
+	for patch in $(RELEASE_2_2_PATCHES); do \
+		echo "release-2.2-src: applying $$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(RELEASE_2_2_SRC) < $$patch || exit 1; \
+	done
+	@if find $(RELEASE_2_2_SRC) -name '*.rej' -o -name '*.orig' | grep .; then echo "release-2.2-src: FAIL, rejected hunks above"; exit 1; fi
+	touch $@
+
+# Synthesis reruns when the patched RTL changes, and not for a testbench patch
+$(RELEASE_2_2_SYNTH)/inputs.stamp: FORCE $(RELEASE_2_2_SRC)/patched
+	$(call update_stamp,$(RELEASE_2_2_FILES) $(SDC) tools/synthesis.tcl tools/synthesize.sh \
+		flow/netlist_stats.py,"$(SYNTHESIS_VERSION)")
+
+$(RELEASE_2_2_NETLIST): $(RELEASE_2_2_SYNTH)/inputs.stamp
+	rm -rf $(RELEASE_2_2_SYNTH)/stages $(RELEASE_2_2_SYNTH)/hints $@
+	mkdir -p $(RELEASE_2_2_SYNTH)
+	printf '%s\n' $(RELEASE_2_2_FILES) > $(RELEASE_2_2_SYNTH)/rtl.f
+	$(SYNTHESIZE) $(RELEASE_2_2_SYNTH)/rtl.f $(SDC) $(RELEASE_2_2_SYNTH) $(THREADS)
+	$(PYTHON) flow/netlist_stats.py --netlist $@ --liberty $(SLOW_LIBERTY) --json $(RELEASE_2_2_SYNTH)/stats.json
+
+# The patched testbench with the team's simulator
+release-2.2-bench: release-2.2-src
+	$(PYTHON) $(RELEASE_2_2_SRC)/tb/run.py --simulator tools
+
+# Registers whose next-state cone differs from release 2.1's synthesis
+$(RELEASE_2_2_SYNTH)/cones.json: $(RELEASE_2_2_NETLIST) $(RELEASE_2_1_NETLIST) eco/eco_cones.py eco/release_2_2_rtl.patch
+	$(PYTHON) eco/eco_cones.py compare --old $(RELEASE_2_1_NETLIST) --new $(RELEASE_2_2_NETLIST) --liberty $(SLOW_LIBERTY) \
+		--patch eco/release_2_2_rtl.patch --work $(RELEASE_2_2_SYNTH)/cones --threads $(THREADS) --output $@
+
+# Functional ECO of release 2.2 on release 2.1's routed database
+# The changed cones are copied into release 2.1's database, which is read and
+# never written, and the stock flow writes the variant's final files. Each
+# step saves a database in build/compact/release_2_2, and MEND_FROM names the
+# step to start from.
+MEND_WORK := $(COMPACT_WORK)/release_2_2
+MEND_VARIANT := release_2_2
+MEND_RESULTS := $(COMPACT_FLOW)/results/asap7/$(TOP)/$(MEND_VARIANT)
+MEND_FROM ?= patch
+MEND_SESSION = RELEASE_DB=$(METAL_RESULTS)/6_final.odb ECO_DIR=$(MEND_WORK) ECO_RESULTS=$(MEND_RESULTS) ECO_FROM=$(MEND_FROM) \
+	SDC_FILE=$(abspath $(SDC)) LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
+	ECO_SPEF=$(METAL_RESULTS)/6_final.spef $(RUN_ROUTER) eco/functional_eco.tcl
+MEND_FLOW_RUN = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/compact.mk) WORK_HOME=$(abspath $(COMPACT_FLOW)) \
+	SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) FLOW_VARIANT=$(MEND_VARIANT)
+
+.PHONY: release-2.2-layout release-2.2-logic release-2.2-frozen release-2.2-update-frozen release-2.2-equiv \
+	release-2.2-signoff-timing
+release-2.2-layout: $(MEND_RESULTS)/6_final.gds
+
+$(MEND_WORK)/eco_patch.tcl: $(RELEASE_2_2_SYNTH)/cones.json $(METAL_RESULTS)/6_final.gds eco/eco_cones.py
+	mkdir -p $(MEND_WORK)
+	$(PYTHON) eco/eco_cones.py patch --new $(RELEASE_2_2_NETLIST) --liberty $(SLOW_LIBERTY) \
+		--cones $(RELEASE_2_2_SYNTH)/cones.json --layout $(METAL_RESULTS)/6_final.v --work $(MEND_WORK)/matches --output $@
+
+$(MEND_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/6_final.gds $(MEND_WORK)/eco_patch.tcl eco/functional_eco.tcl
+	mkdir -p $(MEND_WORK) $(MEND_RESULTS)
+	$(MEND_SESSION) 2>&1 | tee $(MEND_WORK)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(METAL_RESULTS)/scan_chains.txt $(METAL_RESULTS)/6_1_fill.sdc $(MEND_RESULTS)/
+
+$(MEND_RESULTS)/6_final.gds: $(MEND_RESULTS)/6_1_fill.odb
+	$(MEND_FLOW_RUN) do-6_report
+	$(MEND_FLOW_RUN) do-gds
+	test -s $@ && test -s $(MEND_RESULTS)/6_final.def && test -s $(MEND_RESULTS)/6_final.v
+
+$(MEND_RESULTS)/6_final.def $(MEND_RESULTS)/6_final.v $(MEND_RESULTS)/6_final.odb: $(MEND_RESULTS)/6_final.gds ;
+
+# The cells that the ECO removed, as the sign-off configuration excepts them
+# from the frozen placement, and the cells that it added, for the picture
+# (release-2.2-update-frozen copies the list for a commit)
+MEND_REMOVED := $(MEND_WORK)/removed.toml
+release-2.2-frozen: $(MEND_RESULTS)/6_final.gds eco/removed_cells.py
+	$(PYTHON) eco/removed_cells.py --start $(METAL_RESULTS)/6_final.def --final $(MEND_RESULTS)/6_final.def \
+		--output $(MEND_REMOVED) --target release-2.2-frozen --added $(MEND_WORK)/added.txt
+
+release-2.2-update-frozen: release-2.2-frozen
+	cp $(MEND_REMOVED) signoff/$(COMPACT)_2_2.removed.toml
+
+# The ECO's logic against release 2.2's synthesis: the changed registers
+# proved, every register under random patterns
+release-2.2-logic: $(MEND_RESULTS)/6_final.gds $(RELEASE_2_2_SYNTH)/cones.json
+	$(PYTHON) eco/eco_cones.py verify --new $(RELEASE_2_2_NETLIST) --layout $(MEND_RESULTS)/6_final.v --liberty $(SLOW_LIBERTY) \
+		--cones $(RELEASE_2_2_SYNTH)/cones.json --work $(MEND_WORK)/logic 2>&1 | tee $(MEND_WORK)/logic.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# Release 2.2's routed netlist proved equal to its own synthesis, and that to
+# the patched RTL, by the project's equivalence chain
+release-2.2-equiv: $(MEND_RESULTS)/6_final.v $(RELEASE_2_2_NETLIST)
+	rm -rf $(MEND_WORK)/equiv && mkdir -p $(MEND_WORK)/equiv
+	$(PROVE_EQUAL) $(MEND_RESULTS)/6_final.v $(RELEASE_2_2_NETLIST) $(RELEASE_2_2_SYNTH)/hints $(RELEASE_2_2_SYNTH)/rtl.f \
+		$(MEND_WORK)/equiv $(THREADS)
+
+# The timing ECO's check on sign-off's own parasitics of release 2.2
+MEND_SIGNOFF = signoff/$(COMPACT)_2_2.toml
+MEND_SIGNOFF_OUT = build/signoff/$(COMPACT)_2_2
+release-2.2-signoff-timing:
+	mkdir -p $(MEND_WORK)/signoff_timing
+	ROUTED_DB=$(MEND_RESULTS)/6_final.odb SPEF_DIR=$(MEND_SIGNOFF_OUT)/parasitics ECO_DIR=$(MEND_WORK)/signoff_timing \
+	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(MEND_WORK)/signoff_timing/eco.log
+	@grep -q '^eco: nothing to repair' $(MEND_WORK)/signoff_timing/eco.log || { echo "release-2.2-signoff-timing: FAIL, the timing ECO found work or did not run (see $(MEND_WORK)/signoff_timing/eco.log)"; exit 1; }
+
+# Hand-off views of release 2.2, with the activity of release 2.2's
+# testbench on its routed netlist and release 2.0's bump feed.
+# release-2.2-update-views copies the text views to views/release_2.2/.
+MEND_VIEWS := $(MEND_WORK)/views
+MEND_ACTIVITY := $(MEND_WORK)/activity/workload.saif
+
+.PHONY: release-2.2-activity release-2.2-views release-2.2-update-views
+release-2.2-activity: $(MEND_ACTIVITY)
+
+$(MEND_ACTIVITY): $(MEND_RESULTS)/6_final.gds $(RELEASE_2_2_SRC)/patched $(SIMULATE)
+	rm -f $@ && mkdir -p $(@D)
+	$(PYTHON) $(RELEASE_2_2_SRC)/flow/ir_activity.py --netlist $(MEND_RESULTS)/6_final.v --work $(@D) --output $@ \
+		--threads $(THREADS)
+
+release-2.2-views: IR_SOURCES := $(METAL_IR_SOURCES)
+release-2.2-views: LIMITS := signoff/$(COMPACT).limits.toml
+release-2.2-views: $(MEND_RESULTS)/6_final.gds $(MEND_ACTIVITY) $(METAL_IR_SOURCES) flow/write_views.tcl \
+	flow/check_view_sdc.tcl flow/pin_file.py flow/scan_view.py flow/ir_view.py
+	$(call build_views,$(MEND_RESULTS),$(MEND_VIEWS),$(MEND_ACTIVITY))
+
+release-2.2-update-views:
+	@for view in $(TEXT_VIEWS); do test -s $(MEND_VIEWS)/$$view || { echo "release-2.2-update-views: $(MEND_VIEWS)/$$view is missing, run make release-2.2-views"; exit 1; }; done
+	mkdir -p views/release_2.2 && cp $(addprefix $(MEND_VIEWS)/,$(TEXT_VIEWS)) views/release_2.2/
+
+# Layout picture of release 2.2, with the cells that the ECO added
+.PHONY: release-2.2-picture release-2.2-update-picture
+release-2.2-picture: release-2.2-frozen flow/picture.tcl
+	mkdir -p $(MEND_WORK)/picture
+	test -s $(MEND_WORK)/added.txt && test -s $(MEND_WORK)/touched_nets.txt
+	{ cat $(MEND_WORK)/added.txt; awk 'NF {print "net", $$1}' $(MEND_WORK)/touched_nets.txt; } > $(MEND_WORK)/picture/highlight.txt
+	PICTURE_DEF=$(abspath $(MEND_RESULTS))/6_final.def PICTURE_HIGHLIGHT_FILE=$(abspath $(MEND_WORK))/picture/highlight.txt \
+		PICTURE_PNG=$(abspath $(MEND_WORK))/picture/ester_dft.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -exit flow/picture.tcl
+	PICTURE_DEF=$(abspath $(MEND_RESULTS))/6_final.def PICTURE_HIGHLIGHT_FILE=$(abspath $(MEND_WORK))/picture/highlight.txt \
+		PICTURE_ZOOM=6 PICTURE_PNG=$(abspath $(MEND_WORK))/picture/close_up.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -exit flow/picture.tcl
+
+release-2.2-update-picture: release-2.2-picture
+	cp $(MEND_WORK)/picture/ester_dft.png doc/ester_dft_release_2_2.png
+	cp $(MEND_WORK)/picture/close_up.png doc/ester_dft_release_2_2_close_up.png
+
+# Sign-off of release 2.2: its views, the sign-off command, and its own
+# checks. These are the ECO's logic against its synthesis, the equivalence
+# chain, the power grid and the removed cells against release 2.1's, the
+# timing ECO on sign-off's parasitics, and the release's own checks on its
+# database, chains, views and parasitics.
+signoff-2.2: signoff-compact-layout release-2.2-synth release-2.1-synth
+	@status=0; echo "signoff: release 2.2, log in $(SIGNOFF_LOGS)/mend.log"; \
+	$(MAKE) --no-print-directory release-2.2-views > $(SIGNOFF_LOGS)/mend_layout.log 2>&1 \
+		|| { status=1; tail -30 $(SIGNOFF_LOGS)/mend_layout.log; }; \
+	{ $(call in_signoff_slot,signoff run $(MEND_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)); } > $(SIGNOFF_LOGS)/mend.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/mend.log; grep -q '^SIGNOFF PASS ' $(SIGNOFF_LOGS)/mend.log || status=1; \
+	mkdir -p $(MEND_VIEWS)/signoff_ir && cp $(MEND_SIGNOFF_OUT)/ir/*.csv $(MEND_SIGNOFF_OUT)/ir/*.log $(MEND_VIEWS)/signoff_ir/ || status=1; \
+	failed=0; for check in $(MEND_OWN_CHECKS); do \
+		echo "== release 2.2: $$check"; sh -c "$$check" || failed=$$((failed + 1)); \
+	done; \
+	echo "$$status $$failed" > $(SIGNOFF_LOGS)/mend.status
+
+MEND_OWN_CHECKS = "$(MAKE) --no-print-directory release-2.2-logic" "$(MAKE) --no-print-directory release-2.2-equiv" \
+	"$(PYTHON) scripts/grid_unchanged.py --start $(METAL_RESULTS)/6_final.def --final $(MEND_RESULTS)/6_final.def" \
+	"$(MAKE) --no-print-directory release-2.2-frozen && cmp signoff/$(COMPACT)_2_2.removed.toml $(MEND_REMOVED) \
+		&& echo 'PASS removed cells: the committed exceptions name exactly the cells that the ECO removed'" \
+	"$(MAKE) --no-print-directory release-2.2-signoff-timing" \
+	"$(MAKE) --no-print-directory own-checks $(foreach file,$(MEND_CHECK_FILES),$(file)) \
+		FLOW_NETLIST=$(RELEASE_2_2_NETLIST) FLOW_CONFIG=flow/compact.mk VIEWS=$(MEND_VIEWS) \
+		CHECKS_DIR=$(MEND_WORK)/checks SIGNOFF_PARASITICS=$(MEND_SIGNOFF_OUT)/parasitics"
+MEND_CHECK_FILES = FINAL_NETLIST=$(MEND_RESULTS)/6_final.v FINAL_DEF=$(MEND_RESULTS)/6_final.def \
+	FINAL_DB=$(MEND_RESULTS)/6_final.odb FINAL_SPEF=$(MEND_RESULTS)/6_final.spef SCAN_CHAINS=$(MEND_RESULTS)/scan_chains.txt
+
 # Continuous integration
-# CI judges what releases 1.1 and 2.0 share, the patched RTL and testbench,
-# once, release 2.1's RTL and testbench, and the derivative's layout through
-# placement. Releases 1.0 and 1.1 and release 2.1's layout are built and
-# judged by make signoff alone.
-CI_STEPS := ci-function ci-bench ci-function-2.1 ci-bench-2.1 ci-place ci-equiv ci-early ci-floorplan
+# CI judges release 2.2's RTL and testbench, with the patches of releases 1.1
+# and 2.1 beneath them, and the derivative's layout through placement. The
+# later layouts are built and judged by make signoff alone.
+CI_STEPS := ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan
 CI_PLACED_DEF := $(COMPACT_FLOW)/placed/$(TOP).def
 
 # Steps after the placement need its exported design, so they count as
@@ -815,22 +887,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 .PHONY: $(CI_STEPS)
-# The testbench's checks on the patched RTL, with coverage and mutants, every
-# supported length among its runs
-ci-function: eco-src
-	signoff run signoff/$(COMPACT).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
+# The sign-off command's function checks under release 2.2's configuration,
+# with coverage and mutants, every supported length among the testbench's runs
+ci-function: release-2.2-src
+	signoff run signoff/$(COMPACT)_2_2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 
 # The patched testbench with the team's simulator
-ci-bench: eco-src
-	$(PYTHON) $(ECO_SRC)/tb/run.py --simulator tools
-
-# The same checks on release 2.1's patches, which raise the ID revision on
-# top of release 1.1's: the sign-off command's function checks under release
-# 2.1's configuration, and its testbench in the team's simulator
-ci-function-2.1: release-2.1-src
-	signoff run signoff/$(COMPACT)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function_2_1
-
-ci-bench-2.1: release-2.1-bench
+ci-bench: release-2.2-bench
 
 ci-place: compact-place
 	@cat $(ECO_SYNTH_DIR)/stats.json
@@ -845,4 +908,4 @@ placed-floorplan: $(PLACED_DEF)
 	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt --config $(FLOW_CONFIG)
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/ci build/eco build/compact build/release_2_1
+	rm -rf build/synth build/flow build/equiv build/ci build/eco build/compact build/release_2_1 build/release_2_2

@@ -527,7 +527,8 @@ def compare(arguments):
     # The top's own registers are the bank trace stages, which random
     # patterns judge; its patched lines feed the two reset flags alone.
     instances = {"input_port": ["u_input_port"], "apb_slave": ["u_apb_slave"], "core_registers": ["u_registers"],
-                 "reset_sync": ["u_core_reset", "u_apb_reset"], "ester_dft": []}
+                 "reset_sync": ["u_core_reset", "u_apb_reset"], "kernel_slot_buffer": ["u_sequencer.slots"],
+                 "ester_dft": []}
     prefixes = [name + "." for module in sorted(touched) if module in instances for name in instances[module]]
     unknown = sorted(touched - set(instances))
     if unknown:

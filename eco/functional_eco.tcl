@@ -171,6 +171,11 @@ proc sweep_dead {} {
       }
     }
     foreach inst $drivers {
+      # Keep a spare gate that the old cone used: it stays in place as a spare
+      if {[$inst isDoNotTouch]} {
+        puts "eco: kept [$inst getName], which now drives nothing"
+        continue
+      }
       set dead 1
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![net_is_dead [$iterm getNet]]} {
