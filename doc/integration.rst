@@ -7,10 +7,11 @@ notes tell you how to place, clock, power, reset and test each instance, and whi
 views to take.
 
 The notes cover release 1.1, a block of 292.950 x 199.800 um, release 2.0, the
-same RTL laid out afresh in 256.230 x 176.040 um, and release 2.1, a metal-only
-change of release 2.0. Your top level can take release 2.0 or 2.1 in place of
-release 1.1 where area counts. The sections Release 2.0 and Release 2.1 give what
-differs for them, and the other sections describe release 1.1. Every figure of release 1.1
+same RTL laid out afresh in 256.230 x 176.040 um, release 2.1, a metal-only change
+of release 2.0, and release 2.2, a functional ECO on release 2.1 that mends the slot
+choice (the interface description, section Errata, erratum S1). Take release 2.2
+for a new top level. The sections Release 2.0, Release 2.1 and Release 2.2 give
+what differs for them, and the other sections describe release 1.1. Every figure of release 1.1
 comes from the release run, ``make signoff`` on a clean checkout of commit 476c415
 with the ECO's branch run again at bd7c2a6, and its views, unless it names release
 1.0. The figures of release 2.0 come from its released layout and its views.
@@ -19,7 +20,7 @@ Release 1.1
 -----------
 
 Release 1.1 corrects four faults of release 1.0 in the input buffer and the APB
-crossing (the interface description, section Errata of release 1.0) by an ECO on the
+crossing (the interface description, section Errata, Release 1.0) by an ECO on the
 routed block of release 1.0. The outline, the pins and their order, the macros, the
 power grid and the clock tree are those of release 1.0, and no start cell moved. The
 ECO replaced 477 cells of the APB registers, the APB slave and the input port with
@@ -51,8 +52,9 @@ ECO replaced 477 cells of the APB registers, the APB slave and the input port wi
 The behaviour at the pins changed only as the errata say. ``TW_ADDR`` and ``TW_LOW``
 are now cleared by the APB reset and kept through a core reset, so a host that loads
 the twiddle tables must write ``TW_ADDR`` after an APB reset, as the loading sequence
-does anyway. The text views of release 1.0 stay under ``views/release_1.0/``, and
-``make signoff`` still rebuilds and judges release 1.0.
+does anyway. The text views of release 1.0 stay under ``views/release_1.0/``.
+Releases 1.0 and 1.1 are rebuilt and judged by ``make signoff`` at commit e8e5ead
+(tag ``v2.1``).
 
 Release 2.0
 -----------
@@ -315,17 +317,85 @@ Limits of the checks
 The limits that the section Release 2.0 lists apply to release 2.1, but for the
 ``rst_n`` exception, which release 2.1 does not carry.
 
+Release 2.2
+-----------
+
+Release 2.2 is a functional ECO on the routed block of release 2.1 (see the
+specification, section Slot order mend (release 2.2)). It corrects erratum S1, with
+which a slot of one pass could issue ahead of the pass before it when a 12-point user
+shares its set with other users. The ECO adds 22 cells and removes 10 of the old
+cones, all inside the core, and no start cell moves or changes its master.
+Everything that the sections Release 2.0 and Release 2.1 say holds for release 2.2,
+but for the changes below.
+
+What changes at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every user comes out as the reference model gives it, in every grouping. A host
+  that gave 12-point users sets of their own on earlier releases can drop that
+  workaround on release 2.2.
+- The ``ID`` register reads 0xE5D0_0403: its revision, bits 7:0, is 3.
+- The throughput is that of release 2.1: 5,923 cycles for a lone 3,240-point user and
+  5,852 cycles for the workload's carrier-symbol.
+
+Masks
+~~~~~
+
+The base layers change where the new cells stand and where fill cells made room
+for them, and the metal and via layers change along the 70 rerouted nets. The
+outline, the pins, the power grid, the bump feed, the clock tree and the keep-outs
+are those of release 2.1, so a top level that carries release 2.1 takes release 2.2
+by its new GDS and views alone.
+
+Views
+~~~~~
+
+The text views are committed under ``views/release_2.2/``. ``make release-2.2-layout``
+builds the routed block of release 2.2 from that of release 2.1 in ``build/compact/``,
+``make release-2.2-views`` writes its views into ``build/compact/release_2_2/views/``,
+and ``make release-2.2-update-views`` copies the text views to ``views/release_2.2/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - View
+     - Against release 2.1
+   * - ``ester_dft.gds``, ``ester_dft.v``
+     - changed: take them again
+   * - ``ester_dft_SS.spef``, ``ester_dft_FF.spef``
+     - changed: take them again
+   * - ``ester_dft_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - changed: take them again
+   * - ``ester_dft.lef``
+     - unchanged
+   * - ``ester_dft_func.sdc``, ``ester_dft_shift.sdc``
+     - unchanged
+   * - ``pins.csv``
+     - unchanged
+   * - ``scan_chains.tsv``
+     - unchanged: the chains, their order and polarities are those of release 2.1
+   * - ``ir_summary.txt``
+     - the same drop figures; the power pin count rises by 23 with the new cells
+
+Limits of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+The limits that the section Release 2.1 lists apply to release 2.2.
+
 Views
 -----
 
-``make eco-views`` writes every view of release 1.1 from the ECO's routed database
-into ``build/eco/views/`` (``make views`` does the same for release 1.0 into
-``build/flow/views/``). The IR-drop view needs the switching activity of the workload
+``make views`` writes every view of release 1.0 from its routed database into
+``build/flow/views/``, and the targets of the sections above do the same for the
+later releases (``make eco-views`` wrote those of release 1.1 into
+``build/eco/views/`` up to commit e8e5ead). The IR-drop view needs the switching activity of the workload
 on the routed netlist, which two gate-level runs of the patched testbench record side
 by side. They took about 24 minutes on eight threads in the release run, and they
 rerun only when the routed layout, the RTL or the testbench changes. The other views
 take about two minutes. The small text views are committed under ``views/`` (those of
-release 1.0 under ``views/release_1.0/``). ``make eco-update-views`` copies them there
+release 1.0 under ``views/release_1.0/``, and those of later releases under
+``views/release_2.0/`` and so on). Each release's update target copies them there
 from a fresh build, and sign-off fails where a committed view differs from the
 one just built. Each committed view begins with a line that names ``make views`` as
 its generator. The views name no path and no date, so a rebuild from the same commit

@@ -2,10 +2,11 @@ Ester-DFT interface
 ===================
 
 This document gives what you see at the ports and registers of ``ester_dft``,
-release 1.1. The transform itself, its arithmetic and the memory organisation are in
-the specification. Release 1.1 corrects four faults of release 1.0, which the
-section Errata of release 1.0 lists. Its ports, pins and registers are those of
-release 1.0.
+release 2.2. The transform itself, its arithmetic and the memory organisation are in
+the specification. Every release has the ports, pins and registers of release 1.0.
+Release 1.1 corrects four faults of release 1.0, and release 2.2 corrects a fault of
+releases 1.0 to 2.1 (see Errata). Releases 2.0 and 2.1 behave as release 1.1 but for
+their ID.
 
 Ports
 -----
@@ -103,6 +104,7 @@ Release  Layout                                          ``ID``        Revision
 1.1      functional ECO on release 1.0                   0xE5D0_0401   1
 2.0      the compact derivative                          0xE5D0_0401   1
 2.1      metal-only ECO on release 2.0                   0xE5D0_0402   2
+2.2      functional ECO on release 2.1                   0xE5D0_0403   3
 =======  ==============================================  ============  ========
 
 ``STATUS``:
@@ -268,8 +270,14 @@ The reset synchronizers take three ``clk`` (or ``pclk``) cycles to assert and to
 release. The first access after a reset ends can come in the first cycle after the
 synchronized reset is released.
 
-Errata of release 1.0
----------------------
+Errata
+------
+
+Each erratum names the releases that have it. Its workaround holds for those
+releases, and you can read the release from the revision in ``ID``.
+
+Release 1.0
+~~~~~~~~~~~
 
 Release 1.0 has the faults below. Release 1.1 corrects each of them by an ECO on the
 routed block of release 1.0, with the same ports, pins, outline and registers. To
@@ -316,3 +324,31 @@ rate of well-formed traffic is the same.
        core can carry the access out after the APB reset ends. Simulation does not
        show it, since it rests on the two synchronizers resolving a cycle apart.
      - Hold ``presetn`` low for at least two ``pclk`` cycles.
+
+Releases 1.0 to 2.1
+~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0, 1.1, 2.0 and 2.1 have the fault below. Release 2.2 corrects it by an ECO
+on the routed block of release 2.1, with the same ports, pins, outline and registers
+and the same throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Erratum
+     - Condition
+     - Effect in releases 1.0 to 2.1
+     - Workaround in releases 1.0 to 2.1
+   * - S1
+     - A 12-point user shares its symbol's set with other users, and the kernel runs
+       its single-slot radix-3 pass between passes of other users (for example the
+       symbols of 108, 12 and 192 points or of 36, 108 and 12 points).
+     - A slot of the pass after the 12-point user's issues ahead of its own pass,
+       with the scale of the pass before it, and can read words that its user's
+       previous pass has not yet written. That user's output is wrong in some or all
+       of its beats, and its block exponent can be one too high, with no error
+       flagged. Where the two passes' scales are equal the output can still be right.
+     - Give every 12-point user a set of its own: mark the user before it as the last
+       of its symbol, and mark the 12-point user as last too. Each such set costs a
+       swap, so the symbol rate falls.

@@ -10,13 +10,15 @@ carries four instances, and each instance serves up to six 100 MHz carriers at f
 allocation.
 
 This specification describes release 1.1, which corrects four faults of release 1.0
-in the input buffer and the APB crossing (the interface description, section Errata of
-release 1.0). Release 1.1 is an ECO on the routed block of release 1.0, so the
+in the input buffer and the APB crossing (the interface description, section Errata,
+Release 1.0). Release 1.1 is an ECO on the routed block of release 1.0, so the
 floorplan and the figures of the layout sections below are those of release 1.0
 unless a section says otherwise. The specification also describes release 2.0, the
 compact derivative, in the section Compact derivative (release 2.0). Release 2.0 lays
 out the release 1.1 RTL afresh in a smaller outline, and that section gives its
-layout.
+layout. Releases 2.1 and 2.2 are ECOs on release 2.0's layout, each with a section of
+its own. Release 2.2 carries the slot choice that section Pass schedule gives, which
+the earlier releases lack (the interface description, section Errata).
 
 The reference for the index maps is the paper on mixed-radix variable-point DFT for
 TD-LTE uplink transform precoding, sections on the Good-Thomas algorithm and on the
@@ -296,7 +298,11 @@ whose word distance is not a multiple of eight, so the two pairs never read one
 bank in the same cycle. Where no choice qualifies, a slot whose two butterflies
 meet on a bank is issued one pair at a time. Of up to three built slots of the
 pass, the one whose reads meet the fewest predicted writes issues first, and a slot
-that holds a pass end issues last.
+that holds a pass end issues last. A built slot is a candidate only while every
+older slot among the three belongs to the same pass. A slot carries one bit of pass
+tag, which tells a pass from its neighbours alone, so a pass of a single slot (the
+radix-3 pass of a 12-point user) would otherwise let a slot of the pass after it
+issue first, with the wrong scale and before its own pass is released.
 
 Pipelines
 ~~~~~~~~~
@@ -1241,13 +1247,16 @@ stitched as in release 1.0, and in release 2.0 the ``clk`` chains again hold 917
 Build and checks
 ~~~~~~~~~~~~~~~~
 
-``make signoff`` judges releases 1.0, 1.1 and 2.0. At most two sign-off runs go at
-once, because one run peaks at about 21 GB on the 47 GB build machine. The layout and
-activity runs of release 2.0 go alongside them (the design review, row C3).
+``make signoff`` builds the layouts of releases 2.0, 2.1 and 2.2, each from the one
+before, and judges release 2.2. ``make signoff-compact`` and ``make signoff-metal``
+judge releases 2.0 and 2.1 on the same layouts. At most two sign-off runs go at once,
+because one run peaks at about 21 GB on the 47 GB build machine (the design review,
+row C3). Releases 1.0 and 1.1 are judged by ``make signoff`` at commit e8e5ead (tag
+``v2.1``), which judges all four releases up to 2.1.
 
-CI runs the function checks once for the release 1.1 RTL and testbench, which release
-2.0 shares. It runs the flow of release 2.0 through placement, equivalence, the early
-sign-off and the floorplan check (the design review, row C4).
+CI runs the function checks of the release 2.2 RTL and testbench. It runs the flow of
+release 2.0 through placement, equivalence, the early sign-off and the floorplan
+check (the design review, row C4).
 
 Metal-only ECO (release 2.1)
 ----------------------------
@@ -1285,3 +1294,25 @@ routed DEF as its frozen start, with goals of zero added, removed, moved and res
 cells and of no rerouted net beyond the ECO's own. Its own logic check proves its
 routed netlist equal to its own synthesis, in place of release 2.0's routed-netlist
 proof, which must fail on the new ID.
+
+Slot order mend (release 2.2)
+-----------------------------
+
+Release 2.2 is a functional ECO on the routed database of release 2.1. It mends the
+choice of the next slot (erratum S1 in the interface description) as section Pass
+schedule gives it, and raises the ID revision to 3. The RTL and testbench patches are
+kept in ``eco/`` beside those of releases 1.1 and 2.1 and applied to a copy. Release
+2.1 stays as released: make rebuilds its database exactly, and the ECO starts from it.
+The block's ports, pins, clocks, modes and timing budgets are those of release 2.0.
+
+The ECO copies the next-state cones that the patches change from release 2.2's
+synthesis into release 2.1's routed database, as release 1.1 did on release 1.0. Five
+register inputs change: the planned slot's entry (``plan_entry[2:0]``) and window
+position (``plan_position[1]``) in the slot buffer, and bit 0 of the register
+response at the ID address, which takes again the net that drove it in release 2.0
+(revision 1 and revision 3 share that bit). The new cells are placed beside their pins with every
+start cell locked, and only the changed nets and their new cells are routed again.
+Cells of the old cones that drive nothing afterwards are removed, except spare gates,
+which stay in place. Release 2.2 is signed off with its own configuration, which
+holds release 2.1's routed DEF as its frozen start and bounds the added, removed,
+moved and resized cells and the rerouted nets.
