@@ -1,30 +1,30 @@
 {
   "top": "ester_dft",
   "files": [
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/ester_dft_pkg.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/bit_sync.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/reset_sync.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/clock_gate.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/sram_bank.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/input_port.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/output_port.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/fill_controller.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/drain_controller.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/set_manager.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/core_registers.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/apb_slave.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/kernel_modular_adder.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/kernel_address_generator.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/kernel_butterfly_generator.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/kernel_slot_buffer.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/kernel_sequencer.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/crossbar.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/radix_engine.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/twiddle_tree.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/twiddle_rotator.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/lane_pair.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/twiddle_unit.sv",
-    "/var/cache/ester_dft/tb22/alt_mended/rtl/ester_dft.sv"
+    "build/release_2_2/src/rtl/ester_dft_pkg.sv",
+    "build/release_2_2/src/rtl/bit_sync.sv",
+    "build/release_2_2/src/rtl/reset_sync.sv",
+    "build/release_2_2/src/rtl/clock_gate.sv",
+    "build/release_2_2/src/rtl/sram_bank.sv",
+    "build/release_2_2/src/rtl/input_port.sv",
+    "build/release_2_2/src/rtl/output_port.sv",
+    "build/release_2_2/src/rtl/fill_controller.sv",
+    "build/release_2_2/src/rtl/drain_controller.sv",
+    "build/release_2_2/src/rtl/set_manager.sv",
+    "build/release_2_2/src/rtl/core_registers.sv",
+    "build/release_2_2/src/rtl/apb_slave.sv",
+    "build/release_2_2/src/rtl/kernel_modular_adder.sv",
+    "build/release_2_2/src/rtl/kernel_address_generator.sv",
+    "build/release_2_2/src/rtl/kernel_butterfly_generator.sv",
+    "build/release_2_2/src/rtl/kernel_slot_buffer.sv",
+    "build/release_2_2/src/rtl/kernel_sequencer.sv",
+    "build/release_2_2/src/rtl/crossbar.sv",
+    "build/release_2_2/src/rtl/radix_engine.sv",
+    "build/release_2_2/src/rtl/twiddle_tree.sv",
+    "build/release_2_2/src/rtl/twiddle_rotator.sv",
+    "build/release_2_2/src/rtl/lane_pair.sv",
+    "build/release_2_2/src/rtl/twiddle_unit.sv",
+    "build/release_2_2/src/rtl/ester_dft.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,13 +54,13 @@
   "bench": {
     "top": "ester_dft_tb",
     "files": [
-      "/var/cache/ester_dft/tb22/alt_mended/tb/bench_log.sv",
-      "/var/cache/ester_dft/tb22/alt_mended/tb/case_files.sv",
-      "/var/cache/ester_dft/tb22/alt_mended/tb/user_record.sv",
-      "/var/cache/ester_dft/tb22/alt_mended/tb/apb_bus.sv",
-      "/var/cache/ester_dft/tb22/alt_mended/tb/apb_master.sv",
-      "/var/cache/ester_dft/tb22/alt_mended/tb/bank_monitor.sv",
-      "/var/cache/ester_dft/tb22/alt_mended/tb/ester_dft_tb.sv"
+      "build/release_2_2/src/tb/bench_log.sv",
+      "build/release_2_2/src/tb/case_files.sv",
+      "build/release_2_2/src/tb/user_record.sv",
+      "build/release_2_2/src/tb/apb_bus.sv",
+      "build/release_2_2/src/tb/apb_master.sv",
+      "build/release_2_2/src/tb/bank_monitor.sv",
+      "build/release_2_2/src/tb/ester_dft_tb.sv"
     ],
     "inc": [],
     "data": [
