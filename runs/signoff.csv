@@ -45,6 +45,29 @@ ester_dft_compact,synth_cells,74882
 ester_dft_compact,timed_endpoints,58330
 ester_dft_compact,transform_3240_cycles_at_4_lanes,5923
 ester_dft_compact,wire_length_um,720028
+ester_dft_compact_2_2,bench_cycles_3240,5923
+ester_dft_compact_2_2,bench_lanes,4
+ester_dft_compact_2_2,bench_load_end_ns,81158.9
+ester_dft_compact_2_2,bench_load_start_ns,54000
+ester_dft_compact_2_2,bench_read_latency,4
+ester_dft_compact_2_2,bench_read_latency_spread,0
+ester_dft_compact_2_2,bench_symbol_cycles,5852
+ester_dft_compact_2_2,bench_write_latency,3
+ester_dft_compact_2_2,bench_write_latency_spread,0
+ester_dft_compact_2_2,cell_area_um2,12376.2
+ester_dft_compact_2_2,core_area_um2,43258
+ester_dft_compact_2_2,die_area_um2,45106.7
+ester_dft_compact_2_2,excepted_endpoints,316
+ester_dft_compact_2_2,exceptions,8
+ester_dft_compact_2_2,hold_slack_ns,0.006444
+ester_dft_compact_2_2,max_delays_ns,0.9042
+ester_dft_compact_2_2,period_ns,0.9042
+ester_dft_compact_2_2,power_mw,170.937
+ester_dft_compact_2_2,setup_slack_ns,0.009943
+ester_dft_compact_2_2,synth_cells,74320
+ester_dft_compact_2_2,timed_endpoints,58330
+ester_dft_compact_2_2,transform_3240_cycles_at_4_lanes,5923
+ester_dft_compact_2_2,wire_length_um,720442
 ester_dft_compact_eco,bench_cycles_3240,5923
 ester_dft_compact_eco,bench_lanes,4
 ester_dft_compact_eco,bench_load_end_ns,81158.9
