@@ -132,10 +132,10 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 	SDC_FILE=$(abspath $(SDC)) $(RUN_ROUTER) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	grep -qE '^eco: (nothing to repair|wrote)' $(ECO_DIR)/eco.log
 
-# Functional ECO of release 1.1
+# Release 1.1 sources
 # The patched sources are built beside the release, which stays as it is.
-# The ECO copies the changed registers' cones from the patched netlist into
-# the released routed database and writes a layout variant of its own.
+# Release 2.0 lays out their synthesis, and the later releases patch them
+# further. Release 1.1's own layout ECO on release 1.0 runs at commit e8e5ead.
 ECO_WORK := build/eco
 ECO_SRC := $(ECO_WORK)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)

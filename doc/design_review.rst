@@ -437,3 +437,67 @@ release 2.1.
        at ``u_registers.response_data[0]`` and ``[1]``; it is an own check of the
        release 2.1 branch of ``make signoff``, and passed in the clean-checkout run
        of commit 31310b3
+
+Slot order mend
+---------------
+
+A reading of the slot buffer against the specification's rule for the slot choice
+found S1, which releases 1.0 to 2.1 have and release 2.2 corrects by an ECO on release
+2.1's routed database. S2 and S3 came from the testbench and the ECO of release 2.2.
+The fixes are in the specification, sections Pass schedule and Slot order mend
+(release 2.2), and in the run record of release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The slot choice took window position 1 or 2 where its one-bit pass tag equalled
+       position 0's. A 12-point user's radix-3 pass is a single slot, so between the
+       passes of two other users the window could hold the last slot of pass k, that
+       slot and a slot of pass k+2, which carries pass k's tag. That slot issued
+       first when cheaper, with pass k's scale and before its own pass was released:
+       in the symbol of 108, 12 and 192 points the 192-point user was wrong in 48 of
+       192 beats, with no error flagged.
+     - serious
+     - A window position is a candidate only while every position up to it holds
+       position 0's tag, and an assertion checks that no slot is chosen ahead of an
+       older slot of another pass. The throughput is unchanged (5,852 cycles a
+       workload symbol, 5,923 for 3,240 points).
+     - ``test=multi_user`` of release 2.2's testbench, which fails on release 2.1's
+       RTL (``user 80 (N=192 random, tag 2): 48 of 192 samples wrong``) and passes
+       on release 2.2's; sign-off ``faults`` (2 of 2) with release 2.1's choice
+       planted back, and ``bench``, ``gatesim`` and ``rtl`` on release 2.2, in the
+       clean-checkout ``make signoff`` of commit 34c2fd4
+   * - S2
+     - The testbench had no symbol in which a single-slot pass falls between the
+       passes of two other users. Where the early slot's pass scales as the older
+       pass does, the output is right anyway, and the committed case files give
+       users of one length the same data, so three of the five symbols that build
+       the window (108/12/120, 96/108/96/12/96 and the 13-user symbol) pass on
+       release 2.1.
+     - test gap
+     - The ``multi_user`` run ends with the five symbols and a sweep of 40 drawn
+       symbols of 108- and 12-point users with a third length of 24 to 360, each
+       compared beat by beat with the model. On release 2.1, with the error limit
+       raised in a scratch copy, the sweep alone shows the fault in 7 of its 40
+       symbols. Case files of a second seed for one length would make
+       the other three symbols fail too; they are not added, as ``tests/cases`` is
+       frozen.
+     - ``test=multi_user``, both simulators; the three symbols stay passing on
+       release 2.1 (listed in the run record)
+   * - S3
+     - The ECO's sweep of gates that drive nothing tried to remove ``spare_45_6``,
+       one of release 2.1's ID gates, which is kept from changes, and stopped.
+     - moderate
+     - The sweep leaves a kept gate in place, so a spare gate that an old cone used
+       becomes a spare again. The ID's bit 0 takes again the net that drove it in
+       release 2.0.
+     - sign-off ``frozen`` (7 of 7) and ``goals`` (12 of 12, 10 cells removed, none
+       of them spare gates) and the removed-cell own check, in the clean-checkout
+       ``make signoff`` of commit 34c2fd4
