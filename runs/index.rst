@@ -296,3 +296,35 @@ run is in this folder.
      - n/a
      - 0
      - 12,375 (sign-off)
+   * - Release 2.2 (12), functional ECO on release 2.1, own extraction
+     - GDS, 22 cells added, 10 removed, 58 nets changed
+     - +3.9
+     - 0
+     - +0.5
+     - n/a
+     - 0
+     - 12,376 (sign-off)
+   * - Release 2.2 (12), sign-off in parts on the ECO's build of e84708b
+     - timing and function parts pass, ``goals`` unjudged without the other figures
+     - +9.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - n/a
+     - n/a
+     - 12,376 (sign-off)
+   * - Release 2.2 (12), clean ``make signoff`` of 34c2fd4
+     - ``SIGNOFF PASS``, 31 checks, every own check passing, 3,651 s
+     - +9.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - n/a
+     - 0
+     - 12,376 (sign-off)
+   * - Release 2.2 (12), release run at 8addf4f
+     - ``SIGNOFF PASS``, 32 checks, ``rtl`` 7 of 7, record 25 of 25
+     - +9.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - n/a
+     - 0
+     - 12,376 (sign-off)
