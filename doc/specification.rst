@@ -16,9 +16,10 @@ floorplan and the figures of the layout sections below are those of release 1.0
 unless a section says otherwise. The specification also describes release 2.0, the
 compact derivative, in the section Compact derivative (release 2.0). Release 2.0 lays
 out the release 1.1 RTL afresh in a smaller outline, and that section gives its
-layout. Releases 2.1 and 2.2 are ECOs on release 2.0's layout, each with a section of
-its own. Release 2.2 carries the slot choice that section Pass schedule gives, which
-the earlier releases lack (the interface description, section Errata).
+layout. Release 2.1 is an ECO on release 2.0's layout and release 2.2 one on release
+2.1's, each with a section of its own. Release 2.2 carries the slot choice that
+section Pass schedule gives, which the earlier releases lack (the interface
+description, section Errata).
 
 The reference for the index maps is the paper on mixed-radix variable-point DFT for
 TD-LTE uplink transform precoding, sections on the Good-Thomas algorithm and on the
